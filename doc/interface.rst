@@ -319,11 +319,14 @@ Signature
 
 The signature is CRC-32C (reflected polynomial 0x82F63B78, initial value
 0xFFFFFFFF, final XOR 0xFFFFFFFF, byte 0 first, least significant bit first)
-over a 64-byte image of the header. Byte i of the image is header byte i when
-that byte is present and belongs to a selected field, and 0x00 otherwise. Bytes
-after ``tlast`` and bytes with ``tkeep`` 0 are absent. All 64 bytes are always
-processed. The fields are found from the image values, so an absent byte reads
-as 0 there too. The selection of a byte depends only on earlier bytes.
+over the image of the header's beats, 8 bytes for each beat from the first
+beat to the one with ``tlast`` (at most 8 beats, 64 bytes). Byte i of the image
+is header byte i when that byte is present and belongs to a selected field, and
+0x00 otherwise. Bytes with ``tkeep`` 0 are absent. Both taps see the same inner
+packet, so both images have the same number of beats. The fields are found from
+the image values, so an absent byte reads as 0 there too. The selection of a
+byte depends only on earlier bytes, so the signature unit finishes a header in
+the cycle that reads its last beat.
 
 Signature bits ``[31:30]`` are the slice, ``[29:21]`` the row and ``[20:0]``
 the tag. The time and bearer are not part of the signature.
@@ -419,8 +422,8 @@ Example. A 29-byte IPv4 UDP packet with a 1-byte payload ``41``:
 ``04 d2 16 2e 00 09 be ef 41``, sent as 4 beats with ``tkeep`` = 0x1F and
 ``tlast`` on beat 3. The image holds ``12 34`` at bytes 4 and 5, ``11`` at 9,
 ``c0 a8 01 01 0a 00 00 02`` at 12 to 19, ``04 d2 16 2e`` at 20 to 23 and
-``41`` at 28, and zeros elsewhere. The signature is 0x5F32E814: slice 1, row
-249, tag 0x12E814. (The CRC check value of the ASCII string ``123456789`` is
+``41`` at 28, and zeros elsewhere (32 bytes). The signature is 0xCC6F63AD:
+slice 3, row 99, tag 0x0F63AD. (The CRC check value of the ASCII string ``123456789`` is
 0xE3069283.)
 
 

@@ -56,7 +56,7 @@ Top units:
   first, last, keep, data, time and bearer (115 bits). A header is admitted
   whole or refused whole, and refused headers are counted in the tap domain.
 - ``pcr_signature`` (two, core). Reads one FIFO entry per cycle and forms the
-  CRC-32C signature of the selected fields of a header in exactly 8 cycles.
+  CRC-32C signature of the selected fields of a header, one cycle per beat.
 - ``pcr_dispatch`` (core). Sends inserts from tap A and lookups from tap B to
   the owning slice on credits, and drops inserts of disabled bearers.
 - ``pcr_clkctl`` (core, ungated). The six regional clock gates and their enable
@@ -108,8 +108,8 @@ Pipeline and egress latency
 The requirement is at most 16 core cycles from the egress header's last beat
 leaving its FIFO to its delay record leaving the chip, with no contention.
 Cycle n below is the core edge n counted from the edge that pops the last beat
-(cycle 0). The table is for a full 8-beat header. A shorter header still takes
-8 cycles in the signature unit, so its last pop comes earlier in that window.
+(cycle 0). The signature unit finishes a header in the cycle that pops its
+last beat, so the table holds for headers of any length.
 
 .. list-table::
    :header-rows: 1
