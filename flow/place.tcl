@@ -1,0 +1,70 @@
+source flow/setup.tcl
+source flow/report.tcl
+read_libraries
+read_db $build/floorplan/floorplan.odb
+read_constraints
+set_wire_values
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set dir $build/place
+set started [clock seconds]
+proc step {name} {
+  puts [format "step %s at %d s" $name [expr {[clock seconds] - $::started}]]
+}
+
+# NETLIST CLEAN-UP
+# Synthesis buffers and shared tie cells are placed blind; they are taken out and each tie load gets its own
+# tie cell, so the buffers are rebuilt from real places.
+remove_buffers
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+step first_placement
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+step scan_stitch
+
+# PLACEMENT
+# Timing-driven placement is a level setting, because the kit's stock scan flow has needed it off.
+if {$timing_driven} {
+  global_placement -incremental -timing_driven -density $place_density
+} else {
+  global_placement -incremental -density $place_density
+}
+step placement
+
+# REPAIR
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in this mode, so its tree is only built with -case_ports.
+repair_design -case_ports
+step repair_design
+detailed_placement
+step detailed_placement
+
+# Setup repair works on legal places. Repairing before legalization lost about a nanosecond on the
+# slice's compare paths, so a second round follows the legalization of the first round's cells.
+if {$repair_setup} {
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    step repair_timing_$round
+  }
+}
+check_placement -verbose
+
+# RESULTS
+estimate_parasitics -placement
+report_stage $dir place
+write_db $dir/place.odb
+write_def $dir/place.def
+step written
+
+# CONGESTION
+# A global route estimate only; the routed stages start again from place.odb.
+global_route -allow_congestion -congestion_report_file $dir/congestion.rpt -verbose
+step global_route
