@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the locked uncertainty. Placed runs use
+ideal clocks and placement parasitics, so hold is only indicative until the
+clock tree is built. Cells are placed instances (fill excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Die (um)
+     - Cells
+   * - :doc:`r01_trial_placement`
+     - f2cb555
+     - pcr_slice
+     - detailed placement
+     - +0.779
+     - 0
+     - -0.633 (ideal clocks)
+     - 0
+     - not run
+     - 1091.5 x 1493.1
+     - 18,317
+   * - :doc:`r01_trial_placement`
+     - f2cb555
+     - pcr_top
+     - detailed placement
+     - +0.712
+     - 0
+     - -0.469 (ideal clocks)
+     - 0
+     - not run
+     - 4500.0 x 1905.1
+     - 36,654
