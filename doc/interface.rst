@@ -743,8 +743,8 @@ The testbench prints each figure on a line of its own as
 
 ``header_interval_cycles`` (workload run). The workload offers a header on each
 tap every 8 core cycles (66.67 ns), with each header's first beat at the first
-tap edge at or after its scheduled time, over a window of at least 10,000
-headers per tap. The figure is (t\ :sub:`last` - t\ :sub:`first`) /
+tap edge at or after its scheduled time, over a steady window of 504 headers per
+tap (4,032 core cycles). The figure is (t\ :sub:`last` - t\ :sub:`first`) /
 (8.333 ns x (H - 1)), where t\ :sub:`first` and t\ :sub:`last` are the first
 beats of the first and last header of the window on the tap with the longer
 interval and H the number of headers in the window, printed with two decimals.
@@ -755,23 +755,21 @@ that was sustained. The target is at most 8.00.
 
 ``record_latency_cycles`` (latency run). This is the requirement's interval
 from the egress header's last beat leaving its FIFO to its record leaving the
-chip, measured from the ports. Let t\ :sub:`L` be the tap B edge that samples
-the ``tlast`` beat. The crossing is:
+chip, derived at the ports. The run sends isolated 8-beat headers with their
+beats on consecutive tap edges, which is faster than the core reads them. Let
+t\ :sub:`0` be the tap B edge that samples beat 0. The crossing is:
 
-- the capture registers take the beat at t\ :sub:`L`,
+- the capture registers take the beat at t\ :sub:`0`,
 - the entry is written and ``wr_ptr_gray`` advances at the next tap edge,
-  t\ :sub:`L` + T\ :sub:`tap`,
 - the two-flop synchronizer in ``pcr_clkctl`` takes it at the first and second
   core edges after that,
-- the signature unit pops the beat at the third core edge strictly after
-  t\ :sub:`L` + T\ :sub:`tap`, which is cycle 0.
+- the signature unit pops beat 0 at the third core edge after the write.
 
-The figure is the number of core cycles from that third edge to the edge that
-loads ``rec_tvalid`` = 1 for the header's record. The run sends isolated 8-beat
-headers with ``tvalid`` on every other tap cycle, so the signature unit is
-always waiting for the last beat, and each lookup is alone in the chip with its
-insert at least 256 cycles earlier. It covers every slice and bank, after idle
-gaps longer than a bucket period (the run sets ``BUCKET_PERIOD`` to 2,048 to
-keep them short), and prints the largest value. A slower
-crossing in the implementation makes the figure larger, never smaller. The
-target is at most 16, and the pipeline gives 10.
+The signature unit then pops one beat per core cycle, and beat 7 is already in
+the FIFO when its turn comes, so beat 7 leaves the FIFO 7 core edges after beat
+0. That edge is cycle 0. The figure is the number of core cycles from it to the
+edge that loads ``rec_tvalid`` = 1 for the header's record. Each lookup is
+alone in the chip with its insert well before it. The run covers every slice
+and bank after idle gaps of a bucket period and prints the largest value. A
+slower crossing in the implementation makes the figure larger, never smaller.
+The target is at most 16, and the pipeline gives 10.

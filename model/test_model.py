@@ -1,0 +1,136 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pcr_model as m  # noqa: E402
+from gen_cases import ipv4, ipv6, tcp, udp  # noqa: E402
+
+
+def packet(ident=0x1234, payload=b"\x00\x01\x02\x03"):
+    return ipv4(17, udp(1000, 2152, payload), ident, 0x0A000001, 0x0A000002)
+
+
+def chip():
+    model = m.Correlator()
+    model.enable_bearers(range(m.BEARERS))
+    return model
+
+
+def test_crc32c_check_value():
+    assert m.crc32c(b"123456789") == 0xE3069283
+
+
+def test_ipv4_udp_masks():
+    data = packet()
+    masks = m.field_masks(data, len(data))
+    selected = [i for i in range(64) if masks[i]]
+    assert selected == [4, 5, 9] + list(range(12, 24)) + list(range(28, 32))
+
+
+def test_ipv6_flow_label_nibble():
+    data = ipv6(17, udp(1, 2, b"abcd"), 0xABCDE, 1, 2, traffic_class=0xFF)
+    masks = m.field_masks(data, len(data))
+    assert masks[1] == 0x0F
+    assert masks[0] == 0
+
+
+def test_fields_past_the_window_are_dropped():
+    data = ipv4(6, tcp(1, 2, 3, doff=15), 7, 8, 9)
+    masks = m.field_masks(data, 64)
+    assert all(masks[i] == 0 for i in range(40, 64))
+
+
+def test_rewritten_fields_keep_the_signature():
+    ingress = ipv4(6, tcp(1, 2, 3, ack=4), 5, 6, 7, ttl=64, tos=0)
+    egress = ipv4(6, tcp(1, 2, 3, ack=99), 5, 6, 7, ttl=60, tos=0xB8)
+    assert m.signature(ingress, len(ingress)) == m.signature(egress, len(egress))
+
+
+def test_interface_example():
+    data = bytes.fromhex("4500001d123400004011abcdc0a801010a000002" "04d2162e0009beef41")
+    assert len(masked_image := m.masked_image(data, len(data))) == 32
+    assert masked_image[28] == 0x41
+    assert m.signature(data, len(data)) == 0xCC6F63AD
+    assert m.split_signature(0xCC6F63AD) == (3, 99, 0x0F63AD)
+
+
+def test_absent_bytes_are_zero():
+    data = bytearray(packet(payload=b"\x5a"))
+    short = len(data)
+    padded = bytes(data) + b"\xff" * 7
+    assert m.signature(padded, short) == m.signature(bytes(data), short)
+
+
+def test_duplicate_keeps_older_entry():
+    model = chip()
+    data = packet()
+    assert model.insert(1000, data, len(data), 1000, 5) == "written"
+    assert model.insert(1100, data, len(data), 1100, 6) == "duplicate"
+    record = model.lookup(2000, data, len(data), 2000)
+    assert record["delay"] == 1000 and record["bearer"] == 5
+    assert model.lookup(2300, data, len(data), 2300) is None
+    slice_ = m.split_signature(m.signature(data, len(data)))[0]
+    assert model.counters[m.SLICE_DUP + 8 * slice_] == 1
+    assert model.stats[5].loss == 0
+
+
+def test_collision_replaces_entry():
+    model = chip()
+    first = packet(1)
+    place = m.split_signature(m.signature(first, len(first)))
+    for ident in range(2, 1 << 16):
+        other = packet(ident)
+        candidate = m.split_signature(m.signature(other, len(other)))
+        if candidate[:2] == place[:2] and candidate[2] != place[2]:
+            break
+    model.insert(1000, first, len(first), 1000, 1)
+    assert model.insert(1200, other, len(other), 1200, 2) == "collision"
+    assert model.lookup(2000, first, len(first), 2000) is None
+    assert model.lookup(2100, other, len(other), 2100)["bearer"] == 2
+
+
+def test_saturated_maximum_freezes_the_bearer():
+    stats = m.BearerStats()
+    stats.match(70000, 0)
+    assert stats.words() == (1, 70000, 0xFFFF)
+    stats.match(10, 0)
+    stats.lose()
+    assert stats.words() == (1, 70000, 0xFFFF)
+
+
+def test_shift_applies_to_sum_and_maximum():
+    stats = m.BearerStats()
+    stats.match(1000, 4)
+    stats.match(15, 4)
+    assert stats.words() == (2, 62, 62)
+
+
+def test_match_window():
+    model = chip()
+    model.set_period(0, 2048)
+    period_ns = 2048 * m.CORE_PERIOD_NS
+    near, far = packet(1), packet(2)
+    model.insert(1000, near, len(near), 0, 3)
+    model.insert(1500, far, len(far), 0, 4)
+    assert model.lookup(1000 + 1.9 * period_ns, near, len(near), 7) is not None
+    assert model.lookup(1500 + 4.2 * period_ns, far, len(far), 7) is None
+    assert model.stats[4].loss == 1
+
+
+def test_lookup_in_the_sweep_band_is_ambiguous():
+    model = chip()
+    model.set_period(0, 2048)
+    data = packet()
+    model.insert(1000, data, len(data), 0, 3)
+    with pytest.raises(m.Ambiguous):
+        model.lookup(1000 + 3 * 2048 * m.CORE_PERIOD_NS, data, len(data), 0)
+
+
+def test_delay_wraps_modulo_two_to_the_32():
+    model = chip()
+    data = packet()
+    model.insert(1000, data, len(data), 0xFFFFFF00, 1)
+    assert model.lookup(2000, data, len(data), 0x100)["delay"] == 0x200
