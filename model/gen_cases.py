@@ -375,14 +375,14 @@ class Case:
             f.write("\n".join(lines) + "\n")
 
 
-# HELPERS
+# COMMON STEPS
 
 def pairs_at_rate(case, first, count, spacing, delay_low, delay_high, bearers, slice_=None,
                   unmatched=0.0):
     """Inserts in every slot, lookups from delay_low to delay_high later in the same slots."""
     a_slots = [first + k * spacing for k in range(count)]
-    lead = int(delay_high // spacing) + 1
-    b_slots = a_slots[lead:]
+    slot_offset = int(delay_high // spacing) + 1
+    b_slots = a_slots[slot_offset:]
     free = list(range(count))
     pending = {}
     junk = []
