@@ -19,6 +19,30 @@ if {[llength $core_strap_layers] > 1} {
   add_pdn_connect -grid core_grid -layers $core_strap_layers
 }
 
+# CHANNEL STRAPS
+# Over the blocks the core straps stop, so the supply straps above them reach the rest of the grid only
+# through the plain channels between blocks. Each channel gets its own pair of straps, both nets.
+if {[llength $blocks] > 0} {
+  set core_box [[ord::get_db_block] getCoreArea]
+  set core_left [microns [$core_box xMin]]
+  set block_edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $blocks [[$inst getMaster] getName]] >= 0} {
+      set box [$inst getBBox]
+      lappend block_edges [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set block_edges [lsort -real -index 0 $block_edges]
+  set pair_width [expr {3 * $strap_width}]
+  for {set index 1} {$index < [llength $block_edges]} {incr index} {
+    set channel_left [lindex $block_edges [expr {$index - 1}] 1]
+    set channel_right [lindex $block_edges $index 0]
+    set offset [expr {($channel_left + $channel_right - $pair_width) / 2 - $core_left}]
+    add_pdn_stripe -grid core_grid -layer [lindex $core_strap_layers 0] -width $strap_width -spacing $strap_width \
+      -offset $offset -pitch [expr {2 * $pair_width}] -number_of_straps 1
+  }
+}
+
 # MEMORY GRID
 # The core straps do not reach the memories' Metal4 supply pins, so Metal5 straps cross them and
 # join the first core strap layer above.
