@@ -14,9 +14,9 @@ SYNTH_DIR := $(BUILD_DIR)/synth$(if $(QUEUE_DEPTH),_depth$(QUEUE_DEPTH))
 
 ifeq ($(LEVEL),pcr_top)
 BLOCKS := pcr_slice
-BLOCK_LEFS := build/pcr_slice/abstract/pcr_slice.lef
-BLOCK_LIBS := build/pcr_slice/abstract/pcr_slice_slow.lib
-BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/pcr_slice/abstract/pcr_slice_$(corner).lib)
+BLOCK_LEFS := build/pcr_slice/views/pcr_slice.lef
+BLOCK_LIBS := build/pcr_slice/views/pcr_slice_slow.lib
+BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/pcr_slice/views/pcr_slice_$(corner).lib)
 else
 BLOCKS :=
 BLOCK_LEFS :=
@@ -41,16 +41,24 @@ echo "$$(( $$(date +%s) - start )) s" > $(basename $(2)).time
 endef
 
 .PHONY: synth floorplan place abstract synth-slice synth-top floorplan-slice floorplan-top \
-	place-slice place-top abstract-slice queue-depths versions clean-level FORCE
+	place-slice place-top abstract-slice queue-depths versions clean-level FORCE \
+	cts route final gds views cts-slice route-slice final-slice gds-slice views-slice \
+	cts-top route-top final-top gds-top
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
 place: $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.png
 abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
 
-synth-slice floorplan-slice place-slice abstract-slice:
+cts: $(BUILD_DIR)/cts/cts.odb
+route: $(BUILD_DIR)/route/route.odb
+final: $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.png
+gds: $(BUILD_DIR)/final/final.gds
+views: $(BUILD_DIR)/views/$(LEVEL).lef
+
+synth-slice floorplan-slice place-slice abstract-slice cts-slice route-slice final-slice gds-slice views-slice:
 	$(MAKE) LEVEL=pcr_slice $(subst -slice,,$@)
-synth-top floorplan-top place-top:
+synth-top floorplan-top place-top cts-top route-top final-top gds-top:
 	$(MAKE) LEVEL=pcr_top $(subst -top,,$@)
 
 # Cell counts of the slice at the accepted queue depths, in folders of their own.
@@ -61,7 +69,7 @@ queue-depths:
 # HARDENED BLOCKS
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=pcr_slice abstract
+	$(MAKE) LEVEL=pcr_slice views
 endif
 
 # SYNTHESIS
@@ -103,6 +111,78 @@ $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract/inputs.sha256
 	$(call run,CORNER=typ $(call layout,flow/abstract.tcl,$(BUILD_DIR)/abstract/typ.log),$(BUILD_DIR)/abstract/typ.log)
 	$(call run,CORNER=fast $(call layout,flow/abstract.tcl,$(BUILD_DIR)/abstract/fast.log),$(BUILD_DIR)/abstract/fast.log)
 
+# CLOCK TREE
+# From here on every stage reads the slow and fast corners together and the constraints with the tree built.
+STAGE_SCRIPTS := flow/stage.tcl flow/timing.tcl
+
+# The top builds its own core clock trunk and reads the slice's views at every corner, so it has stage scripts
+# of its own. The first script of each list is the one that runs.
+ifeq ($(LEVEL),pcr_top)
+CTS_SCRIPTS := flow/top_cts.tcl flow/top_trunk.tcl flow/top_clock.tcl
+ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock.tcl
+FINISH_SCRIPTS := flow/top_finish.tcl flow/top_clock.tcl
+else
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl $(ROUTED_REPAIR)
+FINISH_SCRIPTS := flow/finish.tcl
+endif
+
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(STAGE_SCRIPTS) $(CTS_SCRIPTS) $(FUNC_SDC) $(BUILD_DIR)/place/place.odb $(BLOCK_VIEWS)
+
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call run,$(call layout,$(firstword $(CTS_SCRIPTS)),$(BUILD_DIR)/cts/cts.log),$(BUILD_DIR)/cts/cts.log)
+
+# ROUTING
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(STAGE_SCRIPTS) $(ROUTE_SCRIPTS) $(FUNC_SDC) $(BUILD_DIR)/cts/cts.odb $(BLOCK_VIEWS)
+
+$(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
+	$(call run,$(call layout,$(firstword $(ROUTE_SCRIPTS)),$(BUILD_DIR)/route/route.log),$(BUILD_DIR)/route/route.log)
+
+# FILL AND FINAL OUTPUTS
+FINAL_FILES := $(addprefix $(BUILD_DIR)/final/final.,odb def v spef)
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(STAGE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(BUILD_DIR)/route/route.odb $(BLOCK_VIEWS)
+
+$(FINAL_FILES) &: $(BUILD_DIR)/final/inputs.sha256
+	$(call run,$(call layout,$(firstword $(FINISH_SCRIPTS)),$(BUILD_DIR)/final/finish.log),$(BUILD_DIR)/final/finish.log)
+
+$(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def flow/route_image.tcl
+	$(call run,IMAGE_DEF=$< IMAGE_PNG=$@ $(call picture,flow/route_image.tcl,$(BUILD_DIR)/final/image.log),$(BUILD_DIR)/final/image.log)
+
+# GDS
+# The routed DEF with the kit's cell and memory layouts; the memory names come from the level's settings.
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORIES := $(shell sed -n 's/^set memories {\(.*\)}.*/\1/p' flow/$(LEVEL).tcl)
+STREAM_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) $(BLOCK_LEFS)
+STREAM_LAYOUTS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/gds/$(memory).gds) \
+	$(foreach block,$(BLOCKS),build/$(block)/final/final.gds)
+STREAM_TECH := $(KIT_PLATFORM)/sg13g2.lyt
+STREAM_MAP := $(KIT_PLATFORM)/sg13g2.map
+
+$(BUILD_DIR)/final/gds.sha256: $(BUILD_DIR)/final/final.def FORCE
+	@$(STAMP) $@ flow/gds.py tools/tools.mk $(BUILD_DIR)/final/final.def $(STREAM_LEFS) $(STREAM_LAYOUTS) \
+		$(STREAM_TECH) $(STREAM_MAP)
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds.sha256
+	$(call run,$(call stream,$(BUILD_DIR)/final/final.def,$@,$(BUILD_DIR)/final/gds.log),$(BUILD_DIR)/final/gds.log)
+
+# HAND-OFF VIEWS
+# Layout, timing and parasitic views of the routed block, one session per corner.
+$(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) flow/timing.tcl flow/views.tcl $(FUNC_SDC) $(BUILD_DIR)/final/final.odb \
+		$(BUILD_DIR)/final/final.spef
+
+$(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256
+	$(call run,CORNER=slow $(call layout,flow/views.tcl,$(BUILD_DIR)/views/slow.log),$(BUILD_DIR)/views/slow.log)
+	$(call run,CORNER=typ $(call layout,flow/views.tcl,$(BUILD_DIR)/views/typ.log),$(BUILD_DIR)/views/typ.log)
+	$(call run,CORNER=fast $(call layout,flow/views.tcl,$(BUILD_DIR)/views/fast.log),$(BUILD_DIR)/views/fast.log)
+
 versions:
 	$(tool_versions)
 
@@ -110,3 +190,6 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include ci.mk
+include checks.mk

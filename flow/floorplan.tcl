@@ -5,11 +5,23 @@ link_design $level
 set_wire_values
 set block [ord::get_db_block]
 
+# SCAN TWINS
+# Every flop becomes its scan twin after the floorplan, so the outline is sized with the twins' areas.
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
 # SYNTHESIZED AREA
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -17,7 +29,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "synthesized area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "synthesized area with scan flops: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # TRACKS
 # One pitch per direction on the lower layers matches the cells' pins and cuts routing time.
@@ -48,5 +60,6 @@ read_constraints
 source flow/pdn.tcl
 
 write_db $build/floorplan/floorplan.odb
+write_def $build/floorplan/floorplan.def
 source flow/report.tcl
 write_floorplan_record $build/floorplan/floorplan.settings

@@ -35,3 +35,26 @@ set setup_margin 0.05
 set scan_chains {0 core 1 core}       ;# chain index and clock domain
 set scan_clocks {core core_clk}       ;# clock domain and its port
 set scan_column 100.0                 ;# width of one stroke of a chain
+
+# CLOCK TREE
+set repair_corners {slow fast}
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
+set tree_max_skew 0.20                ;# of the slice's 0.35 ns, the rest kept for routing and extraction
+set bank_skew_limit 0.10              ;# bank clock pins against the registers' mean
+set tree_setup_margin 0.05
+set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
+set bank_clock_buffer sg13g2_buf_1
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set electrical_margin 20              ;# percent of the slew and load limits kept in hand
+set route_setup_floor -0.10           ;# worst setup slack at global route that detailed routing starts from
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,6 @@
 set memories {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set blocks {pcr_slice}
+set block_views views                 ;# the routed slice's hand-off views
 
 # FLOORPLAN
 set floorplan_script flow/top_floorplan.tcl
@@ -37,3 +38,44 @@ set setup_margin 0.05
 set scan_chains {8 core 9 core 10 tap_a 11 tap_b 12 pclk}
 set scan_clocks {core core_clk tap_a tap_a_clk tap_b tap_b_clk pclk pclk}
 set scan_column 200.0
+
+# CLOCK TRUNK
+set gate_master sg13g2_slgcp_1
+set gate_pattern u_clkctl.*           ;# the six regional gates; the tap and APB gates sit elsewhere
+set gate_origin {24.0 30.24}          ;# lowest gate of the column beside the core clock pin
+set gate_pitch 7.56                   ;# two rows between gates, enable logic to the east of each
+set trunk_buffer sg13g2_buf_16
+set trunk_step 300.0                  ;# between buffers along a branch
+set slice_lane 12.0                   ;# slice branches run this far below the slices' south edge
+set pad_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd1_1 0.17 sg13g2_buf_2 0.08} ;# and their delay at slow
+set latency_tolerance 0.03            ;# of a branch's mean against the common target, slow corner
+set sram_clock_buffer sg13g2_buf_1
+set free_buffer sg13g2_buf_4          ;# in front of the registers straight on a tap or APB clock
+
+# CLOCK TREE
+set repair_corners {slow fast}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
+set tree_max_skew 0.15                ;# inside one branch, of the 0.2 ns between the top's branches
+set sram_skew_limit 0.10              ;# stats memory clock pins against the register target
+set tree_setup_margin 0.05
+set repair_margin 15                  ;# percent of the slew and load limits
+set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
+set insertion_limit 5.1
+set core_skew_limit 0.7
+set tap_insertion_limit 2.7
+set tap_skew_limit 0.5
+
+# GLOBAL ROUTE
+# Metal3 and Metal5 are the only horizontal layers below TopMetal2 and carry the spine's east-west buses, so they
+# keep more of their tracks than Metal2, which serves the pin access of the dense rows.
+set layer_adjustments {Metal2 0.30 Metal3 0.15 Metal4 0.15 Metal5 0.05 TopMetal1 0.10}
+set antenna_cell sg13g2_antennanp
+set fanout_limit 8                    ;# the kit's, diodes included
+set antenna_margin 30
+set route_setup_floor -0.10           ;# worst setup slack at global route that detailed routing starts from
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

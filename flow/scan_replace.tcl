@@ -1,11 +1,5 @@
-# Each flop is rebuilt as its scan twin under the same name, since the masters differ in pins and odb
-# cannot swap them in place. SCD stays open until the chains are stitched after placement.
-set scan_twins {
-  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
-}
+# Each flop is rebuilt as its scan twin (the floorplan's list) under the same name, since the masters differ
+# in pins and odb cannot swap them in place. SCD stays open until the chains are stitched after placement.
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -24,8 +24,8 @@ foreach memory $memories {
   lappend lib_files $sram_views/lib/${memory}_$memory_view.lib
 }
 foreach block $blocks {
-  lappend lef_files build/$block/abstract/$block.lef
-  lappend lib_files build/$block/abstract/${block}_$corner.lib
+  lappend lef_files build/$block/$block_views/$block.lef
+  lappend lib_files build/$block/$block_views/${block}_$corner.lib
 }
 
 proc read_libraries {} {

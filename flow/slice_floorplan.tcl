@@ -12,7 +12,8 @@ set bank_height [microns [$bank_master_db getHeight]]
 # The core holds the synthesized cells and the banks at the target utilization, in the plan's proportions.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_target / $aspect)}] $site_width]
-set core_height [snap [expr {$core_target / $core_width}] $row_height]
+# Rows round up, so the utilization lands at or just below its target.
+set core_height [expr {round(ceil($core_target / $core_width / $row_height - 1e-6) * $row_height * 1000) / 1000.0}]
 if {$core_width < $bank_width + 2 * $macro_halo + 100} {
   error "core of $core_width um leaves no logic column beside the banks"
 }

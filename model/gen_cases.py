@@ -105,6 +105,12 @@ def random_packet(rng):
                 rng.getrandbits(20), rng.getrandbits(128), rng.getrandbits(128))
 
 
+def short_packet(rng):
+    """Eight bytes of a non-IP packet, which a single beat carries whole."""
+    first = rng.choice([v for v in range(256) if v >> 4 not in (4, 6)])
+    return bytes([first]) + rng.randbytes(7)
+
+
 def place(packet):
     slice_, row, tag = m.split_signature(m.signature(packet[:64], min(len(packet), 64)))
     return slice_, row, tag
@@ -206,11 +212,16 @@ class Case:
         self.phase(t, items, busy)
 
     # packet choice
-    def fresh(self, t, until, slice_=None):
-        """A random packet whose row is free from t to until."""
+    def fresh(self, t, until, slice_=None, short=False, row_of=None):
+        """A random packet whose row is free from t to until, or one for the row of row_of with another tag."""
+        target = place(row_of) if row_of is not None else None
         for _ in range(100000):
-            packet = random_packet(self.rng)
-            s, row, _ = place(packet)
+            packet = short_packet(self.rng) if short else random_packet(self.rng)
+            s, row, tag = place(packet)
+            if row_of is not None:
+                if (s, row) == target[:2] and tag != target[2]:
+                    return packet
+                continue
             if slice_ is not None and s != slice_:
                 continue
             if self.row_free.get((s, row), -1.0) > t - 3000:
@@ -577,7 +588,29 @@ def reset_taps():
         else:
             case.send(1, tb, packet, bearer)
         t += 200
-    case.phase(t + 3000, [("records", 5000)] + case.counters() + sample_stats(case, bearers))
+
+    # A two-beat header that starts at the release ends inside the synchronizer cycles, so it is ignored
+    # and the header after it is the one refused.
+    t += 2000
+    short = case.rng.randbytes(12)
+    for tap in (0, 1):
+        start = t + 3000 * tap
+        case.send(tap, start, case.fresh(start, start + 1), 0, flags=F_RESET | F_ABORT, reset_beat=2,
+                  reset_cycles=2, in_model=False)
+        case.send(tap, start + 10, short, 0, flags=F_AFTER_RESET, in_model=False)
+    refused = case.fresh(t + 300, t + 2300)
+    kept = case.fresh(t + 500, t + 2500)
+    case.send(0, t + 300, refused, 17, in_model=False, refused=True)
+    case.send(0, t + 500, kept, 17)
+    case.send(1, t + 2300, refused, 17)
+    case.send(1, t + 2500, kept, 17)
+    refused = case.fresh(t + 1000, t + 3300)
+    kept = case.fresh(t + 1200, t + 3500)
+    case.send(0, t + 1000, refused, 18)
+    case.send(0, t + 1200, kept, 18)
+    case.send(1, t + 3300, refused, 18, in_model=False, refused=True)
+    case.send(1, t + 3500, kept, 18)
+    case.phase(t + 6000, [("records", 5000)] + case.counters() + sample_stats(case, bearers + [17, 18]))
     return case
 
 
@@ -703,8 +736,57 @@ def duplicates():
         case.send(1, t + 1000, first, bearer_first)
         case.send(1, t + 1300, other, bearer_other)
         t += 2500
+
+    # Requests on one tap and one row, from back to back up to four core cycles apart, in every slice.
+    # The second sees the first: a duplicate keeps the first entry, a collision keeps the second and a
+    # second lookup misses.
+    for k, (s, gap) in enumerate((s, gap) for s in range(4) for gap in (0, 10, 17, 25, 33)):
+        t = safe_start(case, t, 4000)
+        bearer = 200 + 6 * k
+        bearers += [bearer, bearer + 3, bearer + 4]
+        same = case.fresh(t, t + 3600, s, short=True)
+        first = case.fresh(t + 300, t + 3400, s, short=True)
+        other = case.fresh(t, t, short=True, row_of=first)
+        taken = case.fresh(t + 600, t + 3600, s, short=True)
+        case.send(0, t, same, bearer)
+        case.send(0, t + gap, same, bearer + 1, time=case.tuser_time(t) + 77)
+        case.send(0, t + 300, first, bearer + 2)
+        case.send(0, t + 300 + gap, other, bearer + 3)
+        case.send(0, t + 600, taken, bearer + 4)
+        case.send(1, t + 3000, same, bearer)
+        case.send(1, t + 3200, first, bearer + 2)
+        case.send(1, t + 3400, other, bearer + 3)
+        case.send(1, t + 3600, taken, bearer + 4)
+        case.send(1, t + 3600 + gap, taken, bearer + 4)
+        t += 4000
+
     check_at = case.hold_until(t) + 2000
-    case.phase(check_at, [("records", 5000)] + case.counters() + sample_stats(case, bearers))
+    items = [("records", 5000)] + case.counters() + sample_stats(case, bearers)
+    case.phase(check_at, items)
+
+    # A lookup up to five core cycles behind its insert reads the row while the insert's write is still
+    # in flight. The order is not fixed at the ports, so a record is optional but must be exact. Each
+    # slice sees these pairs in every bank, and the odd insert time makes every bit of the forwarded
+    # time count.
+    t = check_at + phase_cost(items) + 3000
+    for _ in range(4):
+        for s in range(4):
+            t = safe_start(case, t, 9 * 400)
+            for step in range(9):
+                packet = case.fresh(t, case.hold_until(t), s, short=True)
+                case.send(0, t, packet, 43 + s, time=case.tuser_time(t) | 1)
+                case.send(1, t + 5 * step, packet, 43 + s, record_flags=R_OPTIONAL)
+                t += 400
+        t += case.period * m.CORE_PERIOD_NS / 2
+
+    def finish(t_now):
+        model = case.model
+        items = [("records", 5000),
+                 ("sum", m.RECORDS, m.LOOKUP_MISS, model.register(m.RECORDS) + model.register(m.LOOKUP_MISS))]
+        items += [item for item in case.counters() if item[1] not in (m.RECORDS, m.LOOKUP_MISS)]
+        return items
+
+    case.event(t + 3000, "model", lambda t_now: case.phase_now(t_now, finish(t_now)))
     return case
 
 
@@ -764,8 +846,17 @@ def window():
     stale_at = check_at - 4000
     for k, (ta, packet, bearer) in enumerate(left[:8]):
         case.send(1, stale_at + 300 * k, packet, bearer)
+
+    # one entry that nobody claims in every bank of every slice, each swept as a loss
+    lost = []
+    for bucket in range(1, 5):
+        for s in range(4):
+            ta = (bucket + 0.5) * period_ns - 3000 + 1500 * s + 700
+            bearer = 400 + len(lost)
+            lost.append(bearer)
+            case.send(0, ta, case.fresh(ta, case.hold_until(ta), s), bearer)
     case.phase(check_at, [("records", 5000)] + case.counters()
-               + sample_stats(case, near + far + age + bearers[:12]))
+               + sample_stats(case, near + far + age + bearers[:12] + lost))
     return case
 
 
@@ -787,14 +878,24 @@ def saturation():
     case.phase(22000, [("records", 5000), ("stats", 7, 0), ("stats", 8, 0), ("stats", 9, 0),
                        ("read", m.STATS_SHIFT)])
     case.phase(26000, [("write", m.STATS_CMD, (m.OP_CLEAR_ALL << 12) | (4 << 16), 0),
-                       ("read", m.STATS_SHIFT), ("stats", 7, 0), ("stats", 8, 0), ("stats", 9, 0)])
+                       ("read", m.STATS_SHIFT), ("stats", 7, 0), ("stats", 8, 0), ("stats", 9, 0)], busy=True)
+
+    # Lookups that hit while the clear runs fill every merge buffer and then wait on their credits.
+    held = [12, 13, 14, 15]
+    for k in range(20):
+        ta = 26100 + k * HEADER_NS
+        tb = 27600 + k * HEADER_NS
+        packet = case.fresh(ta, tb, k % 4)
+        case.send(0, ta, packet, held[k % 4])
+        case.send(1, tb, packet, held[k % 4])
     t = 32000
     for bearer, delay in ((7, 1000), (8, 5000), (8, 7000), (10, 100), (10, 15)):
         pair(t, bearer, delay)
         t += 1500
     case.phase(t + 1500, [("records", 5000), ("stats", 7, 0), ("stats", 8, 0), ("stats", 10, 0),
-                          ("stats", 8, m.OP_SNAPSHOT_CLEAR), ("stats", 8, 0), ("read", m.STATS_SHIFT)])
-    t += 9000
+                          ("stats", 8, m.OP_SNAPSHOT_CLEAR), ("stats", 8, 0), ("read", m.STATS_SHIFT)]
+               + sample_stats(case, held))
+    t += 13000
     for bearer, delay in ((8, 3200), (11, 0x100000), (11, 16)):
         pair(t, bearer, delay)
         t += 1500

@@ -171,3 +171,9 @@ reason = "scan flops and chains are added after the floorplan, and the RTL ties 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# DECKS
+# The extra rules run flat on one core and did not finish in three hours on this die; a release of a block
+# over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

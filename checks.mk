@@ -1,0 +1,211 @@
+CHECK_DIR := build/checks
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+.PHONY: check-scan check-xprop check-clocks check-utilization check-power check-flat-timing checks
+
+checks: check-scan check-xprop check-clocks check-utilization check-power check-flat-timing
+
+# NETLISTS
+# Each level is checked on its routed netlist where one exists, else on a netlist written from its placed database.
+# The checks read what the flow left in build/ and never start a flow step themselves.
+stage_of = $(if $(wildcard build/$(1)/final/final.v),final,place)
+SLICE_STAGE := $(call stage_of,pcr_slice)
+TOP_STAGE := $(call stage_of,pcr_top)
+netlist_of = $(if $(filter final,$(2)),build/$(1)/final/final.v,$(CHECK_DIR)/$(1)/place.v)
+
+SLICE_NETLIST ?= $(call netlist_of,pcr_slice,$(SLICE_STAGE))
+TOP_NETLIST ?= $(call netlist_of,pcr_top,$(TOP_STAGE))
+
+# Fails the named check when a file it reads is missing.
+define need
+@for file in $(2); do test -f $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+endef
+
+define placed_netlist
+@if [ "$(2)" = place ]; then \
+	test -f build/$(1)/place/place.odb || { echo "FAIL: build/$(1)/place/place.odb is missing"; exit 1; }; \
+	mkdir -p $(CHECK_DIR)/$(1); \
+	if [ ! -f $(CHECK_DIR)/$(1)/place.v ] || [ build/$(1)/place/place.odb -nt $(CHECK_DIR)/$(1)/place.v ]; then \
+		LEVEL=$(1) BUILD_DIR=build/$(1) CHECK_DB=build/$(1)/place/place.odb CHECK_NETLIST=$(CHECK_DIR)/$(1)/place.v \
+		$(call check_layout,flow/write_netlist.tcl,$(CHECK_DIR)/$(1)/place_netlist.log) \
+		|| { tail -n 20 $(CHECK_DIR)/$(1)/place_netlist.log; echo "FAIL: no netlist of $(1)"; exit 1; }; \
+	fi; \
+fi
+endef
+
+define netlists
+$(call placed_netlist,pcr_slice,$(SLICE_STAGE))
+$(call placed_netlist,pcr_top,$(TOP_STAGE))
+$(call need,$(1),$(SLICE_NETLIST) $(TOP_NETLIST))
+endef
+
+# SCAN SHIFT
+# A chain record other than the flow's (SCAN_CHAINS_SLICE, SCAN_CHAINS_TOP) is judged against the same netlist.
+SCAN_CHAINS_SLICE ?= build/pcr_slice/place/scan_chains.txt
+SCAN_CHAINS_TOP ?= build/pcr_top/place/scan_chains.txt
+
+define scan_level
+@mkdir -p $(CHECK_DIR)/scan_$(1)
+@printf '%s\n' $(KIT_MODEL_FILES) $(3) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan_$(1)/files.f
+python3 scripts/check_scan.py prepare --level $(1) --chains $(2) --slice-chains $(SCAN_CHAINS_SLICE) \
+	--dir $(CHECK_DIR)/scan_$(1)
+@rm -f $(CHECK_DIR)/scan_$(1)/scan_out.txt
+$(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/scan_$(1)/files.f,$(4) \
+	+pattern=$(CHECK_DIR)/scan_$(1)/pattern.txt +output=$(CHECK_DIR)/scan_$(1)/scan_out.txt \
+	+cycles=$$(cat $(CHECK_DIR)/scan_$(1)/cycles),$(CHECK_DIR)/scan_$(1)/sim.log) \
+	|| { tail -n 20 $(CHECK_DIR)/scan_$(1)/sim.log; echo "FAIL scan $(1): the simulation stopped"; exit 1; }
+python3 scripts/check_scan.py judge --level $(1) --chains $(2) --slice-chains $(SCAN_CHAINS_SLICE) \
+	--dir $(CHECK_DIR)/scan_$(1) --netlist "$(3)" | tee $(CHECK_DIR)/scan_$(1)/verdict.txt; \
+	exit $${PIPESTATUS[0]}
+endef
+
+check-scan: SHELL := /bin/bash
+check-scan:
+	$(call netlists,check-scan)
+	$(call need,check-scan,$(SCAN_CHAINS_SLICE) $(SCAN_CHAINS_TOP))
+	$(call scan_level,pcr_slice,$(SCAN_CHAINS_SLICE),$(SLICE_NETLIST),)
+	$(call scan_level,pcr_top,$(SCAN_CHAINS_TOP),$(SLICE_NETLIST) $(TOP_NETLIST),+define+TOP_LEVEL)
+	@echo "PASS check-scan: every chain of both levels shifts at its recorded length"
+
+# UNKNOWN OUTPUTS AFTER RESET
+# The RTL and the top's netlist, with each slice simulated from its own netlist.
+XPROP_RTL ?= rtl/pcr_pkg.sv $(filter-out rtl/pcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+define xprop_run
+@mkdir -p $(CHECK_DIR)/xprop_$(1)
+@printf '%s\n' $(KIT_MODEL_FILES) $(2) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop_$(1)/files.f
+$(call $(3),reset_xprop_tb,$(CHECK_DIR)/xprop_$(1)/files.f,$(4),$(CHECK_DIR)/xprop_$(1)/sim.log) \
+	|| { grep "^reset_xprop_tb:" $(CHECK_DIR)/xprop_$(1)/sim.log; tail -n 5 $(CHECK_DIR)/xprop_$(1)/sim.log; \
+	echo "FAIL check-xprop: $(1)"; exit 1; }
+@grep "^reset_xprop_tb:" $(CHECK_DIR)/xprop_$(1)/sim.log
+@grep -q "reset_xprop_tb: PASS" $(CHECK_DIR)/xprop_$(1)/sim.log || { echo "FAIL check-xprop: $(1) gave no verdict"; exit 1; }
+endef
+
+check-xprop:
+	$(call netlists,check-xprop)
+	$(call xprop_run,rtl,$(XPROP_RTL),simulate,+judge_scan_out)
+	$(call xprop_run,netlist,$(SLICE_NETLIST) $(TOP_NETLIST),simulate_netlist,)
+	@echo "PASS check-xprop: no control output unknown after reset, RTL and netlist ($(SLICE_NETLIST) $(TOP_NETLIST))"
+
+# CLOCK STRUCTURE AND LATENCY
+# CLOCK_FAULT names a script that edits each database in memory before it is checked.
+CLOCK_FAULT ?=
+
+define clocks_level
+@mkdir -p $(CHECK_DIR)/clocks
+$(call need,check-clocks,build/$(1)/$(2)/$(2).odb)
+@LEVEL=$(1) BUILD_DIR=build/$(1) FUNC_SDC=constraints/$(1).func.sdc CHECK_STAGE=$(2) \
+	CHECK_DB=build/$(1)/$(2)/$(2).odb CHECK_REPORT=$(CHECK_DIR)/clocks/$(1).rpt CHECK_FAULT=$(CLOCK_FAULT) \
+	$(call check_layout,flow/check_clocks.tcl,$(CHECK_DIR)/clocks/$(1).log); \
+	status=$$?; \
+	test -s $(CHECK_DIR)/clocks/$(1).rpt && cat $(CHECK_DIR)/clocks/$(1).rpt || tail -n 20 $(CHECK_DIR)/clocks/$(1).log; \
+	test $$status -eq 0 || { echo "FAIL check-clocks: $(1) ($(2)), see $(CHECK_DIR)/clocks/$(1).rpt"; exit 1; }
+endef
+
+check-clocks:
+	@rm -f $(CHECK_DIR)/clocks/*.rpt
+	$(call clocks_level,pcr_slice,$(SLICE_STAGE))
+	$(call clocks_level,pcr_top,$(TOP_STAGE))
+	@if [ "$(TOP_STAGE)" != final ]; then \
+		echo "OPEN check-clocks: structure passes at both levels; top insertion and skew not measured until the top is routed"; \
+		exit 1; \
+	fi
+	@echo "PASS check-clocks: one regional gate per core sink, insertion and skew within the limits"
+
+# UTILIZATION
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+UTILIZATION_DEF_SLICE ?= build/pcr_slice/floorplan/floorplan.def
+UTILIZATION_DEF_TOP ?= build/pcr_top/floorplan/floorplan.def
+UTILIZATION_FLOORPLAN_SLICE ?= build/pcr_slice/floorplan/floorplan.settings
+UTILIZATION_FLOORPLAN_TOP ?= build/pcr_top/floorplan/floorplan.settings
+
+check-utilization:
+	@status=0; \
+	python3 scripts/check_utilization.py pcr_slice --def $(UTILIZATION_DEF_SLICE) \
+		--floorplan $(UTILIZATION_FLOORPLAN_SLICE) --lef $(PLATFORM_LEF) \
+		$(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --memories RM_IHPSG13_1P_512x64_c2_bm_bist || status=1; \
+	python3 scripts/check_utilization.py pcr_top --def $(UTILIZATION_DEF_TOP) \
+		--floorplan $(UTILIZATION_FLOORPLAN_TOP) --lef $(PLATFORM_LEF) \
+		$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --memories RM_IHPSG13_2P_512x32_c2_bm_bist || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-utilization: a level is over its starting utilization"; exit 1; fi; \
+	echo "PASS check-utilization: both levels within their starting utilization"
+
+# IDLE OVER FULL POWER
+# The bench's workload run on the netlists, the simulator's own dump of every net, and the router's power
+# analysis once for each window that the run reports. Without a routed top the top's wires carry no parasitics.
+# The netlists and parasitics are copied first, so that a layout rebuilt meanwhile cannot mix into the figure.
+POWER_DIR := $(CHECK_DIR)/power
+SLICE_SPEF ?= build/pcr_slice/final/final.spef
+TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),build/pcr_top/final/final.spef)
+POWER_ESTIMATE := $(if $(TOP_SPEF),,placed top netlist without parasitics)
+
+define power_window
+LEVEL=pcr_top BUILD_DIR=build/pcr_top CORNER=typ FUNC_SDC=constraints/pcr_top.func.sdc \
+	CHECK_REPORT=$(POWER_DIR)/$(1).rpt CHECK_SLICE_NETLIST=$(POWER_DIR)/pcr_slice.v \
+	CHECK_TOP_NETLIST=$(POWER_DIR)/pcr_top.v CHECK_TOP_SPEF=$(if $(TOP_SPEF),$(POWER_DIR)/pcr_top.spef) \
+	CHECK_SLICE_SPEF=$(POWER_DIR)/pcr_slice.spef CHECK_VCD=$(POWER_DIR)/workload.vcd \
+	CHECK_SCOPE=pcr_tb/dut CHECK_BEGIN_NS=$(2) CHECK_END_NS=$(3) \
+	$(call check_layout,flow/check_power.tcl,$(POWER_DIR)/$(1).log) \
+	|| { tail -n 20 $(POWER_DIR)/$(1).log; echo "FAIL check-power: no power for the $(1) window"; exit 1; }
+endef
+
+check-power: SHELL := /bin/bash
+check-power:
+	$(call netlists,check-power)
+	$(call need,check-power,$(SLICE_SPEF) $(TOP_SPEF))
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/*.rpt $(POWER_DIR)/*.memories $(POWER_DIR)/workload.vcd
+	cp $(SLICE_NETLIST) $(POWER_DIR)/pcr_slice.v
+	cp $(TOP_NETLIST) $(POWER_DIR)/pcr_top.v
+	cp $(SLICE_SPEF) $(POWER_DIR)/pcr_slice.spef
+	$(if $(TOP_SPEF),cp $(TOP_SPEF) $(POWER_DIR)/pcr_top.spef)
+	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v tb/pcr_tb.sv > $(POWER_DIR)/files.f
+	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/sim.log) \
+		|| { grep -v warning $(POWER_DIR)/sim.log | tail -n 20; echo "FAIL check-power: the workload run failed"; exit 1; }
+	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "FAIL check-power: the workload run did not pass"; exit 1; }
+	@windows=$$(python3 scripts/check_power.py windows --log $(POWER_DIR)/sim.log) || { echo "$$windows"; exit 1; }; \
+	set -- $$windows; \
+	echo "load window $$1 to $$2 ns, idle window $$3 to $$4 ns"; \
+	( $(call power_window,load,$$1,$$2) ) & load=$$!; \
+	( $(call power_window,idle,$$3,$$4) ) & idle=$$!; \
+	wait $$load || exit 1; \
+	wait $$idle || exit 1
+	python3 scripts/check_power.py judge --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt \
+		--estimate "$(POWER_ESTIMATE)" | tee $(POWER_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
+	@rm -f $(POWER_DIR)/workload.vcd
+
+# FLAT TIMING
+# The top and all four slice copies in one timer session, each copy with its own parasitics, in both modes.
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_SDC_DIR ?= constraints
+
+define flat_mode
+LEVEL=pcr_top BUILD_DIR=build/pcr_top CHECK_MODE=$(1) CHECK_SDC=$(FLAT_SDC_DIR)/pcr_top.$(1).sdc \
+	CHECK_REPORT=$(FLAT_DIR)/$(1).rpt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
+	CHECK_TOP_NETLIST=build/pcr_top/final/final.v CHECK_TOP_SPEF=build/pcr_top/final/final.spef \
+	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
+	$(call check_layout,flow/check_flat_timing.tcl,$(FLAT_DIR)/$(1).log) \
+	|| { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL check-flat-timing: the $(1) mode did not run"; exit 1; }
+endef
+
+check-flat-timing:
+	@if [ "$(TOP_STAGE)" != final ] || [ "$(SLICE_STAGE)" != final ]; then \
+		echo "NOT RUN check-flat-timing: it needs both levels routed (slice $(SLICE_STAGE), top $(TOP_STAGE))"; \
+		exit 1; \
+	fi
+	$(call need,check-flat-timing,build/pcr_top/final/final.spef build/pcr_slice/final/final.spef)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.rpt
+	$(call flat_mode,func)
+	$(call flat_mode,shift)
+	@cat $(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt
+	@awk '$$4 == "internal" { read++; if ($$6 < 0) missed++ } END { \
+		if (read == 0) { print "FAIL check-flat-timing: no register slack read"; exit 1 } \
+		if (missed) { print "FAIL check-flat-timing: " missed " of " read " register path groups negative"; exit 1 } \
+		print "PASS check-flat-timing: register paths meet setup and hold flat in both modes at slow and fast" }' \
+		$(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt

@@ -1,0 +1,71 @@
+source flow/stage.tcl
+set dir $build/route
+open_stage $build/cts/cts.odb
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 give up more of their capacity than the upper layers, for the pin access of the rows.
+# Cuts of 0.65 and 0.5 there left gcell edges over their capacity at the bank pins.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $dir/congestion.rpt -verbose
+step global_route
+
+# ANTENNAS
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_antennas -report_file $dir/groute_antennas.rpt
+step antennas
+
+# REPAIR AT GLOBAL ROUTE
+# Routed clock wires take about 0.1 ns of hold from the placement estimate at the fast corner, so hold is
+# repaired again on the global routes with the same margin. Loads are held below the limits with a margin,
+# since extraction at sign-off read a long net 5% over what the global routes gave.
+estimate_parasitics -global_routing
+report_corners $dir groute_before_repair
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
+step repair_timing
+
+# TIMING AT GLOBAL ROUTE
+# Detailed routing starts only with setup close to met, since each later round costs another detailed route.
+# Global routing itself stops where an edge is short of tracks.
+estimate_parasitics -global_routing
+report_stage $dir groute
+report_corners $dir groute
+write_clock_record $dir/groute.clock
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < $route_setup_floor} {
+  write_db $dir/groute.odb
+  error [format "setup slack %.3f ns at global route is below %.3f ns" $setup_slack $route_setup_floor]
+}
+step groute_reports
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $dir/route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 1
+step detailed_route
+
+# REPAIR ON EXTRACTED ROUTES
+# The bank inputs lost up to 0.12 ns of hold between the global routes and extraction, where the bank
+# address wires came out shorter than their routes had promised. Hold and setup are repaired once more on
+# the extracted routes, by the router's own step for it, named in the tool settings.
+if {[info exists ::env(ROUTED_REPAIR)]} {
+  source $::env(ROUTED_REPAIR)
+  step routed_repair
+}
+
+# RESULTS
+check_antennas -report_file $dir/route_antennas.rpt
+write_db $dir/route.odb
+step written

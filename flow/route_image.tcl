@@ -1,0 +1,11 @@
+source flow/setup.tcl
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Signal and clock wiring over the cells; tracks and fill stay off.
+save_image -width 1600 \
+  -display_option {Tracks/Pref false} \
+  -display_option {{Tracks/Non Pref} false} \
+  $::env(IMAGE_PNG)

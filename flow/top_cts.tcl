@@ -1,0 +1,174 @@
+source flow/stage.tcl
+source flow/top_clock.tcl
+set dir $build/cts
+
+# SLICE VIEWS
+foreach corner_name $repair_corners {
+  foreach block_name $blocks {
+    read_liberty -corner $corner_name build/$block_name/$block_views/${block_name}_$corner_name.lib
+  }
+}
+
+read_db $build/place/place.odb
+read_constraints
+set_wire_values
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# CORE CLOCK TRUNK
+source flow/top_trunk.tcl
+detailed_placement
+step trunk
+
+# TAP AND APB CLOCKS
+# The registers straight on each clock are put behind a buffer of their own, so that they can be padded to the
+# registers behind the clock's gates once the trees stand.
+set free_nets {}
+foreach {clock port} {tap_a tap_a_clk tap_b tap_b_clk pclk pclk} {
+  set net [$block findNet $port]
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $gate_master} {
+      lappend pins [get_full_name [sta::db_to_sta_pin $iterm]]
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set head [insert_buffer -buffer_cell $free_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name ${clock}_free -net_name ${clock}_free]
+  set head [$block findInst [get_full_name $head]]
+  lappend free_nets [[$head findITerm X] getNet]
+  puts "$clock: [llength $pins] registers straight on the clock"
+}
+detailed_placement
+
+# TREES
+# The tree builder works only below the ends of the stats, front-end and ungated branches, and on the tap and
+# pclk clocks with every net behind their own gates.
+set tree_nets {}
+foreach branch {stats front_end ungated} {
+  lappend tree_nets [[dict get $branches $branch end] getName]
+}
+foreach net $free_nets {
+  lappend tree_nets [$net getName]
+}
+foreach port {tap_a_clk tap_b_clk pclk} {
+  lappend tree_nets $port
+  foreach iterm [sinks_of [$block findNet $port]] {
+    if {[[[$iterm getInst] getMaster] getName] eq $gate_master} {
+      lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -buf_list $tree_buffers \
+  -sink_clustering_size $tree_cluster_size \
+  -max_skew $tree_max_skew
+report_cts -out_file $dir/cts.rpt
+step clock_tree
+
+read_tree_constraints
+estimate_parasitics -placement
+
+# PADDING
+set pads [balance_core placement]
+foreach pad $pads {
+  lappend trunk_cells $pad
+  lappend trunk_nets [[$pad findITerm A] getNet]
+}
+foreach {clock port} {tap_a tap_a_clk tap_b tap_b_clk pclk pclk} {
+  balance_clock $clock $port placement
+}
+detailed_placement
+estimate_parasitics -placement
+step padding
+
+# The trunk is finished: repairs must neither resize nor rebuffer it.
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# STATS MEMORY CLOCK PINS
+# The memories' read paths have no room for an early clock, so a small buffer goes in front of each memory
+# clock pin that is still more than half its limit ahead of the registers.
+foreach round {1 2 3} {
+  set core [core_branches]
+  set registers {}
+  set srams {}
+  foreach iterm [dict get $core stats sinks] {
+    if {[[[$iterm getInst] getMaster] getName] eq $stats_master} {
+      lappend srams $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set mean [branch_mean $registers slow]
+  set late_enough 1
+  foreach iterm $srams {
+    set pin [sta::db_to_sta_pin $iterm]
+    lassign [edge_arrival $pin core slow] early late
+    if {$mean - ($early + $late) / 2 > $sram_skew_limit / 2} {
+      set late_enough 0
+      set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_full_name $pin] -buffer_name $name -net_name $name
+    }
+  }
+  if {$late_enough} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+step sram_clock_pins
+
+report_stage $dir tree
+report_corners $dir tree
+write_trunk_report $dir/tree_trunk.rpt
+step tree_reports
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first. Clock ports already drive the trunk's root or a tree.
+buffer_ports
+step port_buffers
+
+# REPAIR
+# Scan enable and scan mode are held by case analysis, so the timer sees no slew on their trees. Moving the gate
+# column left its enable registers on far leaves of the scan enable tree, so the case is lifted while the design
+# is repaired. Sign-off's slow corner takes the max RC, about 11% over the nominal rules that the flow extracts
+# with, hence the margins.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+step repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $tree_setup_margin
+step repair_setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+step repair_hold
+detailed_placement
+check_placement -verbose
+step detailed_placement
+
+# RESULTS
+estimate_parasitics -placement
+report_stage $dir cts
+report_corners $dir cts
+set broken [write_trunk_report $dir/trunk.rpt]
+write_db $dir/cts.odb
+step written
+if {[llength $broken]} {
+  error "clock limits broken: [join $broken {, }]"
+}

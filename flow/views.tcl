@@ -1,0 +1,41 @@
+source flow/setup.tcl
+source flow/timing.tcl
+read_libraries
+read_db $build/final/final.odb
+set dir $build/views
+
+# VIEW CONSTRAINTS
+# The views are timed without the driving cells of the functional constraints, which would otherwise be counted
+# into every arc of the model.
+set source [open $::env(FUNC_SDC)]
+set kept {}
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    lappend kept $line
+  }
+}
+close $source
+set view_sdc $dir/$level.sdc
+set target [open $view_sdc w]
+puts $target [join $kept \n]
+close $target
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The kit's extraction rules hold one nominal model, so every corner's view reads the same routed parasitics.
+read_spef $build/final/final.spef
+file copy -force $build/final/final.spef $dir/${level}_$corner.spef
+
+# VIEWS
+# One corner per session, since with several loaded every view takes the slow corner's clock to output.
+write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
+set scene [[lindex [sta::scenes] 0] name]
+write_clock_record $dir/${level}_$corner.clock [list $scene]
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+  write_verilog $dir/$level.v
+}
