@@ -2,7 +2,7 @@ include = "signoff/pcr_top.limits.toml"
 design = "designs/pcr_top.json"
 
 [vars]
-slice_views = "build/pcr_slice/abstract"
+slice_views = "build/pcr_slice/views"
 
 [files]
 synth = "build/pcr_top/synth/synth.v"
