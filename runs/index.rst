@@ -42,3 +42,25 @@ clock tree is built. Cells are placed instances (fill excluded).
      - not run
      - 4500.0 x 1905.1
      - 36,654
+   * - :doc:`r02_first_signoff`
+     - 697ad59
+     - pcr_slice
+     - GDS, whole sign-off (FAIL: electrical, mutants)
+     - +0.018
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 1121.8 x 1538.5
+     - 19,711
+   * - :doc:`r02_first_signoff`
+     - 697ad59
+     - pcr_top
+     - GDS, sign-off not completed
+     - +0.717 (flow, extracted)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - not run
+     - 4501.9 x 1958.0
+     - not counted

@@ -28,3 +28,9 @@ was set for the next run. ``check-clocks`` reads tap_b skew 0.508 ns against
 0.5 ns. ``check-power`` read idle over full 20.6% on the earlier layout,
 because the idle window still holds the sweeps of the load phase and the
 ungated trunk and tap trees take half the idle power.
+
+.. image:: pcr_slice_routed.png
+   :width: 320
+
+.. image:: pcr_top_routed.png
+   :width: 640
