@@ -65,6 +65,65 @@ if {[info exists ::env(ROUTED_REPAIR)]} {
   step routed_repair
 }
 
+# ELECTRICAL MARGIN ON EXTRACTED ROUTES
+# Sign-off's extraction read one routed net 10% heavier than the router's own (310.7 fF against 283 fF at
+# a 300 fF limit), and a buffer that the repair put in came out 20% heavier once detailed-routed than on its
+# global route, since the nets between the bank channels go round the banks. So loads and slews are repaired
+# on the extracted routes with the flow's margin, as an ECO, in rounds until a round changes nothing: the
+# cells that the repair adds or resizes are legalized with every other cell locked, and the nets on their
+# pins are routed again.
+proc electrical_eco {round} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::dir/routed.spef
+  read_spef $::dir/routed.spef
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      lappend touched $inst
+    } elseif {[dict get $placed_before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set touched_nets [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "electrical ECO round $round: [llength $touched] cells added or resized, [dict size $touched_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $::dir/congestion_eco$round.rpt
+  if {[dict size $touched_nets] == 0} { return 0 }
+  detailed_route \
+    -output_drc $::dir/route_eco${round}_drc.rpt \
+    -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer \
+    -verbose 1
+  return [dict size $touched_nets]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  if {[electrical_eco $round] == 0} break
+}
+step electrical_eco
+
 # RESULTS
 check_antennas -report_file $dir/route_antennas.rpt
 write_db $dir/route.odb
