@@ -467,7 +467,7 @@ def phase_cost(items):
     cost = 0.0
     for item in items:
         if item[0] == "hook":
-            cost += item[2] + 1000 if item[1] == HOOK_IDLE else HOOK_NS[item[1]]
+            cost += item[2] + item[3] if item[1] == HOOK_IDLE else HOOK_NS[item[1]]
         else:
             cost += COSTS[item[0]] * ACCESS_NS
     return cost
@@ -482,10 +482,12 @@ def workload():
     _, b_slots = pairs_at_rate(case, START_NS, count, HEADER_NS, 2000, 5000, list(range(512)))
     case.params[3] = round(b_slots[0])
     case.params[4] = round(b_slots[-1])
-    idle = round(4.5 * period * m.CORE_PERIOD_NS)
+    # The idle window opens once four bucket changes have swept every bank that the load filled.
+    settle = round(4.5 * period * m.CORE_PERIOD_NS)
+    idle = round(3.5 * period * m.CORE_PERIOD_NS)
     end = b_slots[-1] + 2000
-    case.phase(end, [("records", 20000), ("hook", HOOK_IDLE, idle)])
-    check_at = end + 3000 + idle
+    case.phase(end, [("records", 20000), ("hook", HOOK_IDLE, idle, settle)])
+    check_at = end + 3000 + settle + idle
     sample = sorted(case.rng.sample(range(512), 24))
     case.phase(check_at, case.counters() + sample_stats(case, sample))
     return case
