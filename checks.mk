@@ -5,9 +5,11 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-.PHONY: check-scan check-xprop check-clocks check-utilization check-power check-flat-timing checks
+.PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing checks
 
-checks: check-scan check-xprop check-clocks check-utilization check-power check-flat-timing
+CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing
+
+checks: $(CHECK_TARGETS)
 
 # NETLISTS
 # Each level is checked on its routed netlist where one exists, else on a netlist written from its placed database.
@@ -178,6 +180,18 @@ check-power:
 	python3 scripts/check_power.py judge --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt \
 		--estimate "$(POWER_ESTIMATE)" | tee $(POWER_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
 	@rm -f $(POWER_DIR)/workload.vcd
+
+# TRUNK REPORT
+# The routed top's latency at every regional gate and slice clock port per corner, with the idle-over-full power
+# figure of the last check-power run.
+POWER_VERDICT ?= $(POWER_DIR)/verdict.txt
+
+trunk-report:
+	$(call need,trunk-report,build/pcr_top/final/trunk.rpt $(POWER_VERDICT))
+	@{ cat build/pcr_top/final/trunk.rpt; echo "POWER"; sed 's/^/  /' $(POWER_VERDICT); } \
+		> $(CHECK_DIR)/trunk_report.txt
+	@grep -qE "^  (PASS|FAIL) power" $(CHECK_DIR)/trunk_report.txt || { echo "FAIL trunk-report: no power figure"; exit 1; }
+	@echo "trunk report: $(CHECK_DIR)/trunk_report.txt"
 
 # FLAT TIMING
 # The top and all four slice copies in one timer session, each copy with its own parasitics, in both modes.

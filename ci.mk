@@ -3,7 +3,7 @@ CI_CORES := 4
 comma := ,
 
 .PHONY: ci ci-mutants ci-model ci-bench ci-place-slice ci-equivalence ci-place-top ci-early \
-	ci-placement-checks ci-floorplan-checks
+	ci-placement-checks ci-floorplan-checks ci-coverage
 
 # Runs one landing step, adds its time to the record and stops at its failure.
 define ci_step
@@ -18,6 +18,7 @@ ci:
 	@: > $(CI_DIR)/times.txt
 	$(call ci_step,model tests,ci-model)
 	$(call ci_step,benches,ci-bench)
+	$(call ci_step,coverage,ci-coverage)
 	$(call ci_step,slice placement,ci-place-slice)
 	$(call ci_step,slice equivalence,ci-equivalence)
 	$(call ci_step,top placement,ci-place-top)
@@ -60,6 +61,10 @@ ci-model:
 ci-bench:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_bench,--only lock$(comma)design$(comma)bench)
 	$(call signoff_run,signoff/pcr_top.toml,top_bench,--only lock$(comma)design$(comma)bench)
+
+ci-coverage:
+	$(call signoff_run,signoff/pcr_slice.toml,slice_coverage,--only coverage)
+	$(call signoff_run,signoff/pcr_top.toml,top_coverage,--only coverage)
 
 ci-mutants:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_mutants,--only mutants)
