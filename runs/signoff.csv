@@ -1,19 +1,19 @@
 name,figure,value
 pcr_slice,bench_header_interval_cycles,8
-pcr_slice,bench_idle_end_ns,130595
-pcr_slice,bench_idle_start_ns,53798
+pcr_slice,bench_idle_end_ns,189326
+pcr_slice,bench_idle_start_ns,129595
 pcr_slice,bench_load_end_ns,50850
 pcr_slice,bench_load_start_ns,17268
 pcr_slice,bench_record_latency_cycles,10
-pcr_slice,cell_area_um2,352003
+pcr_slice,cell_area_um2,352073
 pcr_slice,core_area_um2,1.68689e+06
 pcr_slice,die_area_um2,1.72578e+06
 pcr_slice,excepted_endpoints,0
 pcr_slice,exceptions,3
-pcr_slice,hold_slack_ns,0.099494
+pcr_slice,hold_slack_ns,0.099491
 pcr_slice,period_ns,8.333
-pcr_slice,power_mw,11.6091
-pcr_slice,setup_slack_ns,0.01802
+pcr_slice,power_mw,11.607
+pcr_slice,setup_slack_ns,0.021312
 pcr_slice,synth_cells,12926
 pcr_slice,timed_endpoints,13763
-pcr_slice,wire_length_um,1.53064e+06
+pcr_slice,wire_length_um,1.5279e+06
