@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import random
 import sys
@@ -40,6 +41,7 @@ K_LOSS_PLUS = 0x0C
 K_ACCUMULATE = 0x0D
 K_INIT_DONE = 0x10
 K_HOOK = 0x11
+K_SWEEP = 0x12
 K_END = 0xFF
 K_DONE = 0xFE
 
@@ -48,6 +50,11 @@ HOOK_IDLE = 1
 HOOK_LATENCY = 2
 HOOK_CORE_RESET = 3
 HOOK_PCLK_RESET = 4
+
+# Sweep walks in an idle chip. A walk to the last rows needs about 512 bank cycles, and the limit in core
+# cycles adds half of that again for the pipeline, the result slots and the polling.
+WALK_FROM_ROW = 496
+WALK_LIMIT = 768
 
 
 # PACKETS
@@ -212,7 +219,7 @@ class Case:
         self.phase(t, items, busy)
 
     # packet choice
-    def fresh(self, t, until, slice_=None, short=False, row_of=None):
+    def fresh(self, t, until, slice_=None, short=False, row_of=None, min_row=0):
         """A random packet whose row is free from t to until, or one for the row of row_of with another tag."""
         target = place(row_of) if row_of is not None else None
         for _ in range(100000):
@@ -223,6 +230,8 @@ class Case:
                     return packet
                 continue
             if slice_ is not None and s != slice_:
+                continue
+            if row < min_row:
                 continue
             if self.row_free.get((s, row), -1.0) > t - 3000:
                 continue
@@ -345,6 +354,9 @@ class Case:
                 self.check(K_RECORDS, 0, item[1], mandatory)
             elif op == "init_done":
                 self.check(K_INIT_DONE)
+            elif op == "sweep":
+                _, bucket, limit, slices = item
+                self.check(K_SWEEP, 0, bucket, limit, slices)
             elif op == "hook":
                 self.check(K_HOOK, item[1], *(list(item[2:]) + [0, 0, 0])[:3])
             elif op == "model":
@@ -459,7 +471,7 @@ def add_stats(total, stats):
 # Rough APB time of each phase item, in accesses of about 230 ns
 ACCESS_NS = 230
 COSTS = {"read": 1, "write": 1, "base": 1, "delta": 1, "range": 1, "sum": 2, "stats": 4, "accumulate": 4,
-         "total": 4, "optional": 4, "loss_plus": 5, "records": 4, "init_done": 20, "model": 0}
+         "total": 4, "optional": 4, "loss_plus": 5, "records": 4, "init_done": 20, "model": 0, "sweep": 40}
 HOOK_NS = {HOOK_LATENCY: 0, HOOK_CORE_RESET: 4000, HOOK_PCLK_RESET: 3000}
 
 
@@ -857,8 +869,47 @@ def window():
             bearer = 400 + len(lost)
             lost.append(bearer)
             case.send(0, ta, case.fresh(ta, case.hold_until(ta), s), bearer)
-    case.phase(check_at, [("records", 5000)] + case.counters()
-               + sample_stats(case, near + far + age + bearers[:12] + lost))
+    items = [("records", 5000)] + case.counters() + sample_stats(case, near + far + age + bearers[:12] + lost)
+    case.phase(check_at, items)
+
+    # Sweeps in an idle chip. Every bank of every slice holds one entry on one of its last rows, so each
+    # sweep walks nearly the whole bank. A walk reads every row and writes only the rows it clears.
+    first = math.floor((check_at + phase_cost(items)) / period_ns) + 2
+    walked = []
+    for bucket in range(first, first + 4):
+        for s in range(4):
+            ta = (bucket + 0.5) * period_ns + 300 * s
+            bearer = 440 + len(walked)
+            walked.append(bearer)
+            case.send(0, ta, case.fresh(ta, case.hold_until(ta), s, short=True, min_row=WALK_FROM_ROW), bearer)
+    for bucket in range(first + 3, first + 7):
+        case.phase(bucket * period_ns - 1500, [("sweep", bucket % 4, WALK_LIMIT, 0xF)])
+
+    # A whole period of entries live in one bank, in every bank of slice 0: four periods of inserts at the
+    # full rate, 256 a period, each claimed 1.4 periods later. Every 32nd entry is left to the sweep, and a
+    # lookup after the sweep misses.
+    fill_start = (first + 7) * period_ns + 2500
+    lag = round(1.4 * period / 8)
+    kept = list(range(340, 356))
+    left_over = []
+    for k in range(1024):
+        ta = fill_start + k * HEADER_NS
+        tb = ta + lag * HEADER_NS
+        if k % 32 == 31:
+            bearer = 460 + len(left_over)
+            packet = case.fresh(ta, case.hold_until(ta), 0)
+            left_over.append((ta, packet, bearer))
+            case.send(0, ta, packet, bearer)
+        else:
+            packet = case.fresh(ta, tb, 0)
+            case.send(0, ta, packet, kept[k % len(kept)])
+            case.send(1, tb, packet, kept[k % len(kept)])
+    stale_at = max(fill_start + (1023 + lag) * HEADER_NS, left_over[-1][0] + 5 * period_ns) + 3000
+    for k, (ta, packet, bearer) in enumerate(left_over):
+        case.send(1, stale_at + 300 * k, packet, bearer)
+    case.phase(stale_at + 300 * len(left_over) + 3000,
+               [("records", 5000)] + case.counters()
+               + sample_stats(case, walked + kept + [bearer for _, _, bearer in left_over]))
     return case
 
 
@@ -882,14 +933,16 @@ def saturation():
     case.phase(26000, [("write", m.STATS_CMD, (m.OP_CLEAR_ALL << 12) | (4 << 16), 0),
                        ("read", m.STATS_SHIFT), ("stats", 7, 0), ("stats", 8, 0), ("stats", 9, 0)], busy=True)
 
-    # Lookups that hit while the clear runs fill every merge buffer and then wait on their credits.
+    # Lookups that hit while the clear runs fill every merge buffer. Slices 0 to 2 send four each, so all
+    # their credits come back after the clear to a slice with nothing else pending. Slice 3 sends eight,
+    # and the last four wait in its own buffer for credits.
     held = [12, 13, 14, 15]
-    for k in range(20):
+    for k, s in enumerate([0, 1, 2, 3] * 4 + [3] * 4):
         ta = 26100 + k * HEADER_NS
         tb = 27600 + k * HEADER_NS
-        packet = case.fresh(ta, tb, k % 4)
-        case.send(0, ta, packet, held[k % 4])
-        case.send(1, tb, packet, held[k % 4])
+        packet = case.fresh(ta, tb, s)
+        case.send(0, ta, packet, held[s])
+        case.send(1, tb, packet, held[s])
     t = 32000
     for bearer, delay in ((7, 1000), (8, 5000), (8, 7000), (10, 100), (10, 15)):
         pair(t, bearer, delay)
