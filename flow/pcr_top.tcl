@@ -51,6 +51,7 @@ set pad_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd1_1 0.17 sg13g2_buf_2 
 set latency_tolerance 0.03            ;# of a branch's mean against the common target, slow corner
 set sram_clock_buffer sg13g2_buf_1
 set free_buffer sg13g2_buf_4          ;# in front of the registers straight on a tap or APB clock
+set scan_enable_buffer sg13g2_buf_2   ;# one for the column's gates, one for their enable registers
 
 # CLOCK TREE
 set repair_corners {slow fast}
@@ -76,6 +77,7 @@ set antenna_cell sg13g2_antennanp
 set fanout_limit 8                    ;# the kit's, diodes included
 set antenna_margin 30
 set route_setup_floor -0.10           ;# worst setup slack at global route that detailed routing starts from
+set routed_hold_margin 0.0            ;# the repair pads narrow ends for coupling by itself on extracted routes
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -258,7 +258,7 @@ proc balance_core {estimate} {
 
 # TAP AND APB BALANCE
 # The registers straight on a clock, behind the buffer named after the clock, and those behind each of its
-# gates are brought to the latest of these groups, the gates padded at their clock pins.
+# gates are brought to the latest of these groups, the gates padded at their clock pins. Returns the pad cells.
 proc balance_clock {clock port estimate} {
   set block [ord::get_db_block]
   set groups {}
@@ -278,12 +278,13 @@ proc balance_clock {clock port estimate} {
     lappend means [branch_mean [dict get $groups $head] slow $clock]
   }
   set target [tcl::mathfunc::max {*}$means]
-  set count 0
+  set pads {}
   foreach head [dict keys $groups] mean $means {
-    incr count [llength [pad_branch $head [dict get $groups $head] $clock $target ${clock}_$estimate $estimate]]
+    lappend pads {*}[pad_branch $head [dict get $groups $head] $clock $target ${clock}_$estimate $estimate]
   }
   puts [format "%s: %d groups from %.3f to %.3f ns, %d pad cells" $clock [llength $means] \
-    [tcl::mathfunc::min {*}$means] $target $count]
+    [tcl::mathfunc::min {*}$means] $target [llength $pads]]
+  return $pads
 }
 
 # TRUNK REPORT

@@ -17,6 +17,38 @@ set_dont_use $dont_use_cells
 
 # CORE CLOCK TRUNK
 source flow/top_trunk.tcl
+
+# SCAN ENABLE AT THE GATE COLUMN
+# The scan enable tree is built at placement, before the trunk moves the regional gates and their enable
+# registers into the column, which left their SCE pins on leaves up to 2.3 mm away. The gates and the enable
+# registers get a buffer each beside the column (twelve pins are over the kit's fanout limit), fed straight
+# from the port at the same corner.
+set scan_enable [$block findNet scan_en]
+foreach {kind insts} [list gates $gates enables [lmap branch $branch_order {dict get $branches $branch enable}]] {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set iterm [$inst findITerm SCE]
+    lappend pins $iterm
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [microns $x]
+    lappend ys [microns $y]
+  }
+  set name scan_en_$kind
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm X] connect $net
+  move_to $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set_dont_touch [get_cells $name]
+  puts "scan enable: $scan_enable_buffer for [llength $pins] $kind"
+}
+global_connect
 detailed_placement
 step trunk
 
@@ -142,14 +174,40 @@ buffer_ports
 step port_buffers
 
 # REPAIR
-# Scan enable and scan mode are held by case analysis, so the timer sees no slew on their trees. Moving the gate
-# column left its enable registers on far leaves of the scan enable tree, so the case is lifted while the design
-# is repaired. Sign-off's slow corner takes the max RC, about 11% over the nominal rules that the flow extracts
-# with, hence the margins.
+# Scan enable and scan mode are held by case analysis, so the timer sees no slew on their trees, and the case is
+# lifted while the design is repaired. The estimate made under the case still leaves their wires out, which is
+# why the gate column's scan enable is buffered by hand. Sign-off's slow corner takes the max RC, about 11% over
+# the nominal rules that the flow extracts with, hence the margins.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 step repair_design
+
+# Setup repair takes out the buffer behind an input that is short of time: twelve tap_a_tuser bits lost theirs,
+# some of them repeaters from placement that buffer_ports had taken for port buffers. So the buffer on every
+# port, sized by now, is kept from the timing repairs here and at routing.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept: $port_buffers"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin

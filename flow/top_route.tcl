@@ -120,9 +120,10 @@ detailed_route \
 step detailed_route
 
 # CLOCK BALANCE ON THE ROUTED TRUNK
-# Extracted, the long slice branches come out up to 0.2 ns faster than on their global routes, so the core
-# branches are balanced once more on the extracted wires. The pads are routed as an ECO: every other cell is
-# locked while the pads are legalized, and the nets that they split are routed again.
+# Extracted, the long slice branches come out up to 0.2 ns faster than on their global routes, and the tap_b
+# drop gate's branch up to 0.27 ns faster, so the core branches and the tap and APB gates are balanced once more on
+# the extracted wires. The pads are routed as an ECO: every other cell is locked while the pads are legalized,
+# and the nets that they split are routed again.
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::dir/balance.spef
@@ -133,6 +134,9 @@ write_trunk_report $dir/routed_first_trunk.rpt
 foreach round {1 2} {
   global_route -start_incremental
   set pads [balance_core routed]
+  foreach {clock port} {tap_a tap_a_clk tap_b tap_b_clk pclk pclk} {
+    lappend pads {*}[balance_clock $clock $port routed]
+  }
   if {$pads eq ""} {
     global_route -end_incremental
     break
@@ -164,6 +168,74 @@ foreach round {1 2} {
 }
 write_trunk_report $dir/routed_trunk.rpt
 step routed_clock_balance
+
+# HOLD ON EXTRACTED ROUTES
+# The pads in front of the tap gates come after the last hold repair, and left a scan hop between two tap_b
+# gates with 0.03 ns of hold at sign-off's fast corner. Hold is repaired once more on the extracted routes as an
+# ECO, in rounds until a round changes nothing: the cells that the repair adds or resizes are legalized with
+# every other cell locked, and the nets on their pins are routed again. On extracted routes the repair pads the
+# ends that meet hold narrowly for coupling by itself, so it gets no margin here: the stage's 0.10 ns on top
+# took 3,800 buffers, against 81 without.
+proc hold_eco {round} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::routed_hold_margin
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend touched $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold ECO round $round: [llength $touched] cells added or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  if {[dict size $nets] == 0} {
+    return 0
+  }
+  detailed_route \
+    -output_drc $::dir/route_drc.rpt \
+    -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer
+  extract_for_timing
+  return [dict size $nets]
+}
+foreach round {1 2 3} {
+  if {[hold_eco $round] == 0} {
+    break
+  }
+}
+report_corners $dir routed
+step hold_eco
 
 # RESULTS
 check_antennas -report_file $dir/route_antennas.rpt
