@@ -41,11 +41,12 @@ foreach {kind insts} [list gates $gates enables [lmap branch $branch_order {dict
     $iterm disconnect
     $iterm connect $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
+  # The buffer and its net need names of their own, since a netlist can't give a cell and a wire one name.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] ${name}_buffer]
   [$buffer findITerm A] connect $scan_enable
   [$buffer findITerm X] connect $net
   move_to $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells ${name}_buffer]
   puts "scan enable: $scan_enable_buffer for [llength $pins] $kind"
 }
 global_connect
