@@ -17,9 +17,9 @@ Ports, registers, stream formats and the outcome of every collision are in the
 interface specification. The review findings and their fixes are in the design
 review record. This document does not repeat them.
 
-Nothing has been run yet. Every figure here is calculated from the
-requirements, the kit's LEF and Liberty views and the plan, and stays an
-estimate until a named run replaces it. Timing figures of the SRAMs rest on the
+Figures here are calculated from the requirements, the kit's LEF and Liberty
+views and the plan, and stay estimates. Measured figures are in the run records
+and the README, each with the run and commit that made it. Timing figures of the SRAMs rest on the
 macros' own Liberty views and LEF abstracts and remain estimates after that.
 
 
@@ -619,6 +619,13 @@ mm2) less the four slice footprints. This gives:
 - a spine 0.30 mm high along the south edge (y = 20 to 320 um) under the slices.
 
 The outline is checked against the first synthesis and frozen at RTL freeze.
+The floorplan scripts size it from the synthesized netlist with its scan flops,
+so the frozen outline differs from the estimate above:
+
+- slice die 1,121.76 x 1,538.46 um (1.726 mm2, 1.37:1),
+- top die 4,620.96 x 1,988.28 um (9.188 mm2, 2.32:1), slices at y = 442.26 um
+  with 40 um channels, the three statistics SRAMs at the south edge from
+  x = 2,317 um.
 
 Spine. Its west end holds the tap receivers, signature units, dispatcher and
 ``pcr_clkctl``, with the core clock pin at the southwest corner. ``pcr_apb`` and
@@ -829,6 +836,18 @@ set once, after the first synthesis, to bring the slice nearest 16,000 cells.
 The top instantiates the slice with no override.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 05c3428, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and names it in its commit and run record. At freeze the slice
+synthesizes to 12,926 cells with ``QUEUE_DEPTH`` 24, the largest accepted
+depth, against the 16,000 planned, and the top to 26,032 of its own
+against 14,000. The tap FIFOs and the bearer table make the difference at the
+top.
+
+
 Verification plan
 -----------------
 
@@ -845,7 +864,8 @@ other than the RTL's author, and selects a run with ``+test=NAME``.
      - Content
    * - workload
      - both taps at one header per 8 core cycles, mixed protocols and
-       bearers, matches and losses, idle phase at the end. Prints
+       bearers, matches and losses, then an idle phase that opens after four
+       bucket changes have emptied the banks. Prints
        ``FIGURE header_interval_cycles`` and gives the activity for power
    * - latency
      - isolated lookups to each slice and bank after long idle gaps. Prints
@@ -863,11 +883,15 @@ other than the RTL's author, and selects a run with ``+test=NAME``.
      - isolated request pairs with idle gaps, and credit starvation that
        overflows both FIFOs, with later headers checked
    * - duplicates
-     - duplicate pairs, forced collisions, a parity error injected into a
-       bank row through the memory model
+     - duplicate pairs and forced collisions. The parity error counter is
+       read and must stay 0. No parity error is injected, because the
+       testbench does not reach inside the design, so the parity check on a
+       bank row is not exercised
    * - window
      - delays just under 2P and just over 4P, the minimum period at full load
-       on one slice
+       on one slice, sweep walks of nearly a whole bank in an idle chip timed
+       across four bucket changes, and a whole period of live entries in every
+       bank of one slice with losses left to the sweep
    * - saturation
      - a bearer frozen by its maximum at shift 0, clear-all with a new shift
        under traffic

@@ -64,3 +64,25 @@ clock tree is built. Cells are placed instances (fill excluded).
      - not run
      - 4501.9 x 1958.0
      - not counted
+   * - :doc:`r03_second_signoff`
+     - b2bc629
+     - pcr_slice
+     - GDS, whole sign-off (OPEN: mutants)
+     - +0.021
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 1121.8 x 1538.5
+     - 19,720
+   * - :doc:`r03_second_signoff`
+     - 5afac45
+     - pcr_top
+     - GDS, whole sign-off (OPEN: mutants, levels)
+     - +0.263
+     - 0
+     - +0.054
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - 40,169
