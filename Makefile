@@ -43,7 +43,7 @@ endef
 .PHONY: synth floorplan place abstract synth-slice synth-top floorplan-slice floorplan-top \
 	place-slice place-top abstract-slice queue-depths versions clean-level FORCE \
 	cts route final gds views cts-slice route-slice final-slice gds-slice views-slice \
-	cts-top route-top final-top gds-top
+	cts-top route-top final-top gds-top views-top
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -58,7 +58,7 @@ views: $(BUILD_DIR)/views/$(LEVEL).lef
 
 synth-slice floorplan-slice place-slice abstract-slice cts-slice route-slice final-slice gds-slice views-slice:
 	$(MAKE) LEVEL=pcr_slice $(subst -slice,,$@)
-synth-top floorplan-top place-top cts-top route-top final-top gds-top:
+synth-top floorplan-top place-top cts-top route-top final-top gds-top views-top:
 	$(MAKE) LEVEL=pcr_top $(subst -top,,$@)
 
 # Cell counts of the slice at the accepted queue depths, in folders of their own.
@@ -184,7 +184,7 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256
 	$(call run,CORNER=fast $(call layout,flow/views.tcl,$(BUILD_DIR)/views/fast.log),$(BUILD_DIR)/views/fast.log)
 
 # SIGN-OFF
-# Both levels from synthesis to GDS and their views, then one whole sign-off run at a time, slice first, then the
+# Both levels from synthesis to GDS and their hand-off views, then one whole sign-off run at a time, slice first, then the
 # project's own checks. Every part runs even after a failure, and the summary names what failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -194,7 +194,7 @@ SIGNOFF_DIR := build/signoff
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_DIR)/summary.txt
-	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) views-slice gds-slice gds-top final-top \
+	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) views-slice gds-slice gds-top final-top views-top \
 		|| { echo "layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
 	@for level in pcr_slice pcr_top; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \

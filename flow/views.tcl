@@ -32,8 +32,11 @@ file copy -force $build/final/final.spef $dir/${level}_$corner.spef
 # VIEWS
 # One corner per session, since with several loaded every view takes the slow corner's clock to output.
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
-set scene [[lindex [sta::scenes] 0] name]
-write_clock_record $dir/${level}_$corner.clock [list $scene]
+# The clock record gives the level above the partition's insertion, so the top writes none.
+if {$level eq "pcr_slice"} {
+  set scene [[lindex [sta::scenes] 0] name]
+  write_clock_record $dir/${level}_$corner.clock [list $scene]
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$level.lef
