@@ -13,8 +13,9 @@ because the slice is open::
   pcr_top    OPEN  levels   pcr_slice: build/signoff/pcr_slice/report.json says OPEN
 
 The top's DRC ran without the deck's extra rules (``[decks] extra_rules =
-false`` in its configuration), because with them the first attempt ran three
-hours without a result. The slice's DRC ran the full deck.
+false`` in its configuration), as the sign-off command's release bars do for
+designs over 10,000 cells, because with them the first attempt ran three hours
+without a result. The slice's DRC ran the full deck.
 
 Slice capacitance
 -----------------
