@@ -141,6 +141,24 @@ skew 0.32 ns and tap_b 0.37 ns, utilization 52.98% and 51.74% at the
 floorplan, idle over full 4.9%, and flat timing in both modes at slow and fast.
 The trunk report with the power figure is ``trunk_report.txt``.
 
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_CORES=6`` ran in a fresh clone of commit d3fddd5 with an
+empty build folder (29 minutes). Its layouts equal the ones above line for
+line, and the sign-off command's ``record`` check found every figure equal to
+``signoff.csv``. The summary it printed::
+
+  pcr_slice: SIGNOFF OPEN pcr_slice (not signed off): 28 passed; open: mutants
+  pcr_top: SIGNOFF OPEN pcr_top (not signed off): 29 passed; open: mutants, levels
+  check-scan: PASS
+  check-xprop: PASS
+  check-clocks: PASS
+  check-utilization: PASS
+  check-power: PASS
+  trunk-report: PASS
+  check-flat-timing: PASS
+
 .. image:: pcr_slice_routed.png
    :width: 320
 
