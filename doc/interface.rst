@@ -772,4 +772,6 @@ edge that loads ``rec_tvalid`` = 1 for the header's record. Each lookup is
 alone in the chip with its insert well before it. The run covers every slice
 and bank after idle gaps of a bucket period and prints the largest value. A
 slower crossing in the implementation makes the figure larger, never smaller.
-The target is at most 16, and the pipeline gives 10.
+The target is at most 16. The pipeline gives 9, and the figure reads 10 because
+the front-end gate, closed after an idle gap, passes its first edge one cycle
+later than this derivation assumes.

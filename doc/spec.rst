@@ -118,34 +118,35 @@ last beat, so the table holds for headers of any length.
    * - Cycle
      - Register loaded at this edge
    * - 0
-     - last beat read from the FIFO into the signature unit
+     - last beat read from the FIFO, signature register loaded at the same edge
    * - 1
-     - signature register
-   * - 2
      - dispatcher request register and slice enable register
-   * - 3
+   * - 2
      - slice input register, on the first edge that the regional gate passes
-   * - 4
+   * - 3
      - queue bypass and scheduler, bank address registers
-   * - 5
+   * - 4
      - banks read
-   * - 6
+   * - 5
      - read data registered at the macro pins
-   * - 7
+   * - 6
      - tag compare, parity, forwarding and oldest-hit select
-   * - 8
+   * - 7
      - delay subtract, slice result register (``res_*`` out)
-   * - 9
+   * - 8
      - merge pick register (an arriving result goes straight in when its
        buffer is empty)
-   * - 10
+   * - 9
      - record register, ``rec_tvalid`` and ``rec_tdata``
 
-The path uses 10 of the 16 cycles. We allow up to five pipeline registers along
-the spine if the long wires need them, and keep the last cycle in reserve.
+The path uses 9 of the 16 cycles. The testbench derives the FIFO read from the
+tap's write and measures 10, because after an idle gap the front-end gate
+passes its first edge one cycle after the beat becomes readable. We allow up to
+five pipeline registers along the spine if the long wires need them, and keep
+the last cycle in reserve.
 
 The result credit loop must close within 8 cycles. That is the time from a
-result leaving the slice (cycle 8) until an operation started on its returned
+result leaving the slice (cycle 7) until an operation started on its returned
 credit leaves the slice in turn. Four credits then carry four results every 8
 cycles, which is the rate the sweep needs at full load (see the bucket period
 derivation below).
