@@ -141,6 +141,21 @@ skew 0.32 ns and tap_b 0.37 ns, utilization 52.98% and 51.74% at the
 floorplan, idle over full 4.9%, and flat timing in both modes at slow and fast.
 The trunk report with the power figure is ``trunk_report.txt``.
 
+Weaknesses
+----------
+
+- The top's port buffers are kept from every repair after the clock tree, so
+  none can be resized there. Some ``sg13g2_buf_1`` output buffers drive about
+  0.21 pF, under the 0.3 pF limit.
+- The top's setup slack fell from +0.384 ns to +0.263 ns with these changes.
+  The worst path (``u_regs.addr_q[2]`` to ``rdata_q[30]``, a read multiplexer
+  with slews near 1 ns) reads +0.836 ns in the flow's own extraction. The
+  share of each change in the loss was not measured.
+- The top's hold ECO runs with no margin, because the stage's 0.10 ns margin
+  added about 3,800 buffers. Hold at sign-off is +0.054 ns.
+- The bench's latency figure counts from a derived FIFO read that assumes an
+  open front-end gate, so it reads one cycle over the pipeline.
+
 From a clean checkout
 ---------------------
 
