@@ -8,7 +8,7 @@ the slice at commit b2bc629 (27 minutes on 5 cores) and the top at commit
 except mutants at both levels, and the top's ``levels`` check, which is open
 because the slice is open::
 
-  pcr_slice  OPEN  mutants  24 of 30 caught (80%, at least 85); control 19 of 20
+  pcr_slice  OPEN  mutants  24 of 30 caught (80%, at least 85); control 17 of 20
   pcr_top    OPEN  mutants  25 of 30 caught (83%, at least 85); control 16 of 20
   pcr_top    OPEN  levels   pcr_slice: build/signoff/pcr_slice/report.json says OPEN
 
@@ -125,7 +125,7 @@ Results
      - 100%, 100%
      - 99.6%, 98.0%
    * - Mutants, all and control
-     - 24 of 30, 19 of 20
+     - 24 of 30, 17 of 20 (19 of 20 with the bench of 0551446, at d3fddd5)
      - 25 of 30, 16 of 20
    * - Placed cells, die
      - 19,720, 1,121.76 x 1,538.46 um
