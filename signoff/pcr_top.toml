@@ -1,176 +1,5 @@
-include = "signoff/pcr_top.limits.toml"
-design = "designs/pcr_top.json"
-
-[vars]
-slice_views = "build/pcr_slice/views"
-
-[files]
-synth = "build/pcr_top/synth/synth.v"
-def = "build/pcr_top/final/final.def"
-gds = "build/pcr_top/final/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pcr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pcr_top.shift.sdc"]
-
-# PORT BUDGETS
-# Scan ports keep a quarter of their chain's clock period outside the block, in both modes.
-[[timing.port]]
-name = ["scan_in[10]", "scan_out[10]", "scan_in[11]", "scan_out[11]"]
-modes = ["func"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = ["scan_in[12]", "scan_out[12]"]
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.08]
-output_ns = [0.0, 2.08]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# Functional ports keep their functional budgets while the chains shift.
-[[timing.port]]
-name = ["tap_a_t*", "tap_b_t*"]
-modes = ["shift"]
-input_ns = [0.4, 2.9]
-
-[[timing.port]]
-name = ["rec_t*"]
-modes = ["shift"]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["apb_p*"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "pcr_slice"
-lef = "$slice_views/pcr_slice.lef"
-gds = "build/pcr_slice/final/final.gds"
-lib = { slow = "$slice_views/pcr_slice_slow.lib", typical = "$slice_views/pcr_slice_typ.lib", fast = "$slice_views/pcr_slice_fast.lib" }
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "released by the core reset synchronizer and by those of both FIFO read sides and the APB bridge, all on the ungated core clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["tap_a_rst_n", "tap_b_rst_n"]
-modes = ["func"]
-reason = "each tap reset is released by its own synchronizer in the tap domain and, into the core, by the synchronizer that clears the read side of its FIFO"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-modes = ["func"]
-reason = "released by the pclk synchronizer and, into the core, by the synchronizer that returns the bridge to idle"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clkctl.core_running_q"]
-to = ["u_tap_rx_a.u_sync_core_rst.stage1_q", "u_tap_rx_b.u_sync_core_rst.stage1_q", "u_apb.u_sync_core_ready.stage1_q"]
-reason = "the core reset state, a level, into both tap domains (which hold their write pointers while it is low) and into pclk"
-
-# TAP FIFOS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap_rx_a.wr_ptr_gray_q", "u_tap_rx_b.wr_ptr_gray_q"]
-reason = "Gray write pointers into the always-on core synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap_rx_a.rd_ptr_gray_q", "u_tap_rx_b.rd_ptr_gray_q"]
-reason = "Gray read pointers back into each tap domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap_rx_a.g_entry*_q", "u_tap_rx_b.g_entry*_q"]
-reason = "FIFO words are read only after the synchronized write pointer shows them, two core cycles after they were written"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap_rx_a.drop_gray_q", "u_tap_rx_b.drop_gray_q"]
-reason = "Gray-coded drop counts into the register block"
-
-# APB BRIDGE
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req_q"]
-reason = "request level of the four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack_q"]
-reason = "acknowledge level of the four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.pwrite_q", "u_apb.paddr_q", "u_apb.pwdata_q"]
-reason = "access fields held while the request is high, taken by the core side only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rdata_q"]
-reason = "read data held while the acknowledge is high, taken by pclk only after the synchronized acknowledge"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = [
-  "tap_a_tuser[32]", "tap_a_tuser[33]", "tap_a_tuser[34]", "tap_a_tuser[35]", "tap_a_tuser[36]", "tap_a_tuser[37]", "tap_a_tuser[38]", "tap_a_tuser[39]",
-  "tap_a_tuser[40]", "tap_a_tuser[41]", "tap_a_tuser[42]", "tap_a_tuser[43]", "tap_a_tuser[44]", "tap_a_tuser[45]", "tap_a_tuser[46]", "tap_a_tuser[47]",
-  "tap_b_tuser[32]", "tap_b_tuser[33]", "tap_b_tuser[34]", "tap_b_tuser[35]", "tap_b_tuser[36]", "tap_b_tuser[37]", "tap_b_tuser[38]", "tap_b_tuser[39]",
-  "tap_b_tuser[40]", "tap_b_tuser[41]", "tap_b_tuser[42]", "tap_b_tuser[43]", "tap_b_tuser[44]", "tap_b_tuser[45]", "tap_b_tuser[46]", "tap_b_tuser[47]",
-]
-reason = "tuser carries a 48-bit PTP time, of which only bits 31:0 are used for delays modulo 2^32"
-
-[[allow]]
-what = "constant_output"
-names = ["rec_tdata[43]", "rec_tdata[44]", "rec_tdata[45]", "rec_tdata[46]", "rec_tdata[47]"]
-reason = "bits 47:43 of a delay record are reserved and always zero"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after the floorplan, and the RTL ties the scan outputs low"
-
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+include = "signoff/pcr_top.common.toml"
+name = "pcr_top"
 
 # DECKS
 # The extra rules run flat on one core and did not finish in three hours on this die; a release of a block

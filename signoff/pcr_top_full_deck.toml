@@ -1,0 +1,6 @@
+include = "signoff/pcr_top.common.toml"
+name = "pcr_top"
+
+# The full DRC deck, extra rules included, on the top's GDS. It runs flat on one core for
+# several hours, so it stands beside the sign-off runs and is started with --only drc.
+patience = 1.67
