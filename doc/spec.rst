@@ -38,12 +38,12 @@ Levels and units
    * - top
      - ``pcr_top``
      - 1
-     - 14,000 of its own
+     - 14,000 of its own in the requirements, about 26,000 corrected
      - 3 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (statistics)
    * - slice partition
      - ``pcr_slice``
      - 4 (``u_slice_0`` to ``u_slice_3``)
-     - 16,000 each
+     - 16,000 each in the requirements, about 12,900 corrected
      - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (banks)
 
 Sign-off runs at two levels, ``pcr_slice`` and ``pcr_top``. The top uses the
@@ -828,13 +828,41 @@ placement. The longest chain takes about 80 us to load at 25 MHz.
 Size estimates
 --------------
 
-Slice 16,000 cells and top 14,000 of its own give 78,000 cells. The request
-queue depth moves the slice's size most. One entry is 72 bits (lookup flag,
-row, tag, time, bearer), about 160 cells with its read multiplexer, so the
-accepted range of 8 to 24 moves the slice by about 1,300 cells each way from
-16. A slice absorbs ``QUEUE_DEPTH`` back-to-back requests. ``QUEUE_DEPTH`` is
-set once, after the first synthesis, to bring the slice nearest 16,000 cells.
-The top instantiates the slice with no override.
+The requirements plan a slice of 16,000 cells and a top of 14,000 of its own,
+78,000 cells in all. The request queue depth moves the slice's size most. One
+entry is 72 bits (lookup flag, row, tag, time, bearer), about 160 cells with its
+read multiplexer, so the accepted range of 8 to 24 moves the slice by about
+1,300 cells each way from 16. A slice absorbs ``QUEUE_DEPTH`` back-to-back
+requests. ``QUEUE_DEPTH`` is set once, after the first synthesis, to bring the
+slice nearest 16,000 cells. The top instantiates the slice with no override.
+
+The first synthesis corrected the plan. The slice comes to about 12,900 cells
+even at ``QUEUE_DEPTH`` 24, the largest accepted depth, so 24 is the setting.
+The top comes to about 26,000 cells of its own, because the tap FIFOs and the
+bearer table are larger than the plan assumed. Four slices and the top give
+about 77,700 cells against the planned 78,000. Neither level is padded or cut
+to meet its planned share. The outline in the floorplan section was derived
+from these corrected sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Corrected plan
+     - At RTL freeze (05c3428)
+   * - ``pcr_slice``, each of four
+     - 16,000
+     - about 12,900
+     - 12,926
+   * - ``pcr_top``, own cells
+     - 14,000
+     - about 26,000
+     - 26,032
+   * - All
+     - 78,000
+     - about 77,700
+     - 77,736
 
 
 RTL freeze
@@ -854,8 +882,8 @@ Verification plan
 
 A reference model in Python, written from this specification and the interface
 specification, gives the expected records, counters and statistics. The
-self-checking top-level testbench is written from the same documents by someone
-other than the RTL's author, and selects a run with ``+test=NAME``.
+self-checking top-level testbench is written from the same documents,
+separately from the RTL, and selects a run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
