@@ -5,9 +5,11 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-.PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing checks
+.PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+	check-abstract checks manifest
 
-CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing
+CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+	check-abstract
 
 checks: $(CHECK_TARGETS)
 
@@ -182,15 +184,51 @@ check-power:
 	@rm -f $(POWER_DIR)/workload.vcd
 
 # TRUNK REPORT
-# The routed top's latency at every regional gate and slice clock port per corner, with the idle-over-full power
-# figure of the last check-power run.
+# The routed top's clock latency at every regional gate, slice clock port and SRAM clock pin at slow and fast,
+# the enable timing of the regional gates, and the idle-over-full power figure of the last check-power run. The
+# SRAMs inside the slices are timed flat, the top and all four slice copies in one session.
 POWER_VERDICT ?= $(POWER_DIR)/verdict.txt
+TRUNK_DIR := $(CHECK_DIR)/trunk
+TRUNK_INPUTS := build/pcr_top/final/final.odb build/pcr_top/final/final.spef build/pcr_top/final/final.v \
+	build/pcr_slice/final/final.v build/pcr_slice/final/final.spef \
+	$(foreach corner,slow fast,build/pcr_slice/views/pcr_slice_$(corner).lib build/pcr_slice/views/pcr_slice_$(corner).clock)
+TRUNK_SECTIONS := CORNER.slow CORNER.fast LIMITS SRAM.CLOCK.PINS ENABLE.TIMING POWER
+
+define trunk_session
+LEVEL=pcr_top BUILD_DIR=build/pcr_top FUNC_SDC=constraints/pcr_top.func.sdc CHECK_REPORT=$(TRUNK_DIR)/$(2).txt \
+	CHECK_FLAT=$(TRUNK_DIR)/flat.txt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
+	CHECK_TOP_NETLIST=build/pcr_top/final/final.v CHECK_TOP_SPEF=build/pcr_top/final/final.spef \
+	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
+	$(call check_layout,$(1),$(TRUNK_DIR)/$(2).log) \
+	|| { tail -n 20 $(TRUNK_DIR)/$(2).log; echo "FAIL trunk-report: $(1) did not finish"; exit 1; }
+endef
+
+# The power figure counts as this layout's only when check-power read the same netlists and parasitics.
+define power_source
+if cmp -s $(POWER_DIR)/pcr_top.spef build/pcr_top/final/final.spef && cmp -s $(POWER_DIR)/pcr_slice.spef \
+	build/pcr_slice/final/final.spef && cmp -s $(POWER_DIR)/pcr_top.v build/pcr_top/final/final.v; \
+then echo "the same netlists and parasitics"; else echo "other netlists or parasitics than this layout"; fi
+endef
 
 trunk-report:
-	$(call need,trunk-report,build/pcr_top/final/trunk.rpt $(POWER_VERDICT))
-	@{ cat build/pcr_top/final/trunk.rpt; echo "POWER"; sed 's/^/  /' $(POWER_VERDICT); } \
-		> $(CHECK_DIR)/trunk_report.txt
-	@grep -qE "^  (PASS|FAIL) power" $(CHECK_DIR)/trunk_report.txt || { echo "FAIL trunk-report: no power figure"; exit 1; }
+	$(call need,trunk-report,$(TRUNK_INPUTS) $(POWER_VERDICT))
+	@mkdir -p $(TRUNK_DIR)
+	@rm -f $(TRUNK_DIR)/*.txt $(CHECK_DIR)/trunk_report.txt
+	@$(call trunk_session,flow/trunk_flat.tcl,flat)
+	@$(call trunk_session,flow/trunk_report.tcl,trunk)
+	@{ echo "Trunk report of the routed top at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- \
+		|| echo ' with uncommitted changes'), written by make trunk-report."; \
+	echo "Layout build/pcr_top/final/final.odb, sha256 $$(sha256sum build/pcr_top/final/final.odb | cut -c 1-16)."; \
+	echo; cat $(TRUNK_DIR)/trunk.txt; \
+	echo "POWER"; echo "  check-power on $$($(power_source))"; sed 's/^/  /' $(POWER_VERDICT); } \
+		> $(TRUNK_DIR)/report.txt
+	@for section in $(TRUNK_SECTIONS); do \
+		grep -q "^$$section" $(TRUNK_DIR)/report.txt || { echo "FAIL trunk-report: no section $$section"; exit 1; }; \
+	done
+	@grep -qE "^  load " $(TRUNK_DIR)/report.txt && grep -qE "^  idle " $(TRUNK_DIR)/report.txt \
+		|| { echo "FAIL trunk-report: a power window is missing"; exit 1; }
+	@grep -qE "^  (PASS|FAIL) power" $(TRUNK_DIR)/report.txt || { echo "FAIL trunk-report: no power figure"; exit 1; }
+	@mv $(TRUNK_DIR)/report.txt $(CHECK_DIR)/trunk_report.txt
 	@echo "trunk report: $(CHECK_DIR)/trunk_report.txt"
 
 # FLAT TIMING
@@ -223,3 +261,28 @@ check-flat-timing:
 		if (missed) { print "FAIL check-flat-timing: " missed " of " read " register path groups negative"; exit 1 } \
 		print "PASS check-flat-timing: register paths meet setup and hold flat in both modes at slow and fast" }' \
 		$(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt
+
+# SLICE ABSTRACT
+# The slice's LEF as the top reads it: signal pins on the south edge facing the spine, obstructions over its
+# routing layers, supply straps on TopMetal1 for the top's grid, and the top's stage logs.
+# The slice leaves scan_mode unread, so the router finds no gate behind that pin and warns about it.
+ABSTRACT_LEF ?= build/pcr_slice/views/pcr_slice.lef
+ABSTRACT_LOGS := $(foreach stage,floorplan place cts route,build/pcr_top/$(stage)/$(stage).log) \
+	build/pcr_top/final/finish.log
+
+check-abstract: SHELL := /bin/bash
+check-abstract:
+	$(call need,check-abstract,$(ABSTRACT_LEF) build/pcr_slice/views/pcr_slice.v build/pcr_top/final/final.def \
+		$(ABSTRACT_LOGS))
+	@mkdir -p $(CHECK_DIR)/abstract
+	@python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --macro pcr_slice --netlist build/pcr_slice/views/pcr_slice.v \
+		--top-def build/pcr_top/final/final.def --pin-edge south --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 \
+		--supply-layers TopMetal1 --log $(ABSTRACT_LOGS) --allow-warning 'pcr_slice/scan_mode' \
+		| tee $(CHECK_DIR)/abstract/verdict.txt; exit $${PIPESTATUS[0]}
+
+# RELEASE MANIFEST
+# Size and SHA-256 of every hand-off file as built. A missing file fails it and leaves no manifest.
+RELEASE_DIR := build/release
+
+manifest:
+	python3 scripts/manifest.py $(RELEASE_DIR)/manifest.txt

@@ -2,73 +2,530 @@ Azores-PCR integration notes
 ============================
 
 ``pcr_top`` is handed to chip integration as a hard block of 4,620.96 x
-1,988.28 um with its four ``pcr_slice`` copies and 19 SRAMs inside. It has
-448 signal pins and its supplies ``VDD`` and ``VSS`` as horizontal TopMetal2
-straps across the whole block. Its own routing stays on Metal2 to TopMetal1.
-The block is not signed off yet, and the README lists what is open.
+1,988.28 um. It holds four copies of the ``pcr_slice`` partition and 19 SRAMs,
+has 448 signal pins, and takes ``VDD`` and ``VSS`` on horizontal TopMetal2
+straps across the whole block. Its own signals are routed on Metal2 to
+TopMetal1, and its abstract obstructs every layer from Metal1 to TopMetal2 over
+the whole outline, so no chip-level signal crosses it. The block is not signed
+off yet, and the open items are listed at the end.
 
-Views
------
+Pins
+----
 
-``make views-top`` writes the views into ``build/pcr_top/views``, and ``make
-gds-top`` the merged layout into ``build/pcr_top/final/final.gds``. Nothing
-under ``build/`` is committed, so the views are rebuilt from the repository.
+The tap pins are on the west edge, the record pins on the east edge, and the
+APB pins on the north edge, in the two channels beside ``u_slice_1``. The core
+clock enters at the southwest corner and should be driven from the PLL there.
+The table is printed by ``scripts/pin_table.py views/pcr_top.lef pcr_top``.
+Positions are the pin centres along the edge, x from the west edge on the south
+and north edges and y from the south edge on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 28 20
+
+   * - Edge
+     - Pins
+     - Count
+     - Position (um)
+     - Layers
+   * - south
+     - ``scan_en``
+     - 1
+     - 54.72
+     - Metal2
+   * - south
+     - ``core_rst_n``
+     - 1
+     - 199.68
+     - Metal4
+   * - south
+     - ``scan_mode``
+     - 1
+     - 199.68
+     - Metal2
+   * - south
+     - ``scan_in[9:0]``
+     - 10
+     - 220.80 to 2,309.76
+     - Metal2, Metal4
+   * - south
+     - ``scan_out[9:0]``
+     - 10
+     - 437.76 to 2,307.84
+     - Metal2, Metal4
+   * - west
+     - ``core_clk``
+     - 1
+     - 17.64
+     - Metal3
+   * - west
+     - ``tap_b_tuser[56:0]``
+     - 57
+     - 27.72 to 284.76
+     - Metal3
+   * - west
+     - ``tap_a_tuser[56:0]``
+     - 57
+     - 41.16 to 430.08
+     - Metal3
+   * - west
+     - ``tap_a_tdata[63:0]``
+     - 64
+     - 44.52 to 347.76
+     - Metal3
+   * - west
+     - ``tap_b_tdata[63:0]``
+     - 64
+     - 63.84 to 377.16
+     - Metal3
+   * - west
+     - ``tap_b_tkeep[7:0]``
+     - 8
+     - 65.52 to 353.64
+     - Metal3
+   * - west
+     - ``tap_a_tkeep[7:0]``
+     - 8
+     - 78.96 to 321.72
+     - Metal3
+   * - west
+     - ``tap_a_clk``
+     - 1
+     - 131.88
+     - Metal3
+   * - west
+     - ``tap_a_tlast``
+     - 1
+     - 147.84
+     - Metal3
+   * - west
+     - ``tap_a_tvalid``
+     - 1
+     - 149.52
+     - Metal3
+   * - west
+     - ``tap_a_rst_n``
+     - 1
+     - 178.92
+     - Metal3
+   * - west
+     - ``scan_out[11:10]``
+     - 2
+     - 225.96 to 229.32
+     - Metal3
+   * - west
+     - ``tap_b_tlast``
+     - 1
+     - 325.92
+     - Metal3
+   * - west
+     - ``tap_b_tvalid``
+     - 1
+     - 355.32
+     - Metal3
+   * - west
+     - ``tap_b_rst_n``
+     - 1
+     - 364.56
+     - Metal3
+   * - west
+     - ``tap_b_clk``
+     - 1
+     - 378.00
+     - Metal3
+   * - west
+     - ``scan_in[11:10]``
+     - 2
+     - 430.92 to 431.76
+     - Metal3
+   * - north
+     - ``apb_paddr[15:0]``
+     - 16
+     - 1,129.92 to 1,167.36
+     - Metal2, Metal4
+   * - north
+     - ``presetn``
+     - 1
+     - 1,148.16
+     - Metal4
+   * - north
+     - ``apb_pwdata[31:0]``
+     - 32
+     - 1,149.12 to 1,163.52
+     - Metal2, Metal4
+   * - north
+     - ``pclk``
+     - 1
+     - 1,164.48
+     - Metal2
+   * - north
+     - ``apb_pwrite``
+     - 1
+     - 1,167.36
+     - Metal4
+   * - north
+     - ``apb_penable``
+     - 1
+     - 1,168.32
+     - Metal4
+   * - north
+     - ``apb_psel``
+     - 1
+     - 1,168.32
+     - Metal2
+   * - north
+     - ``apb_prdata[31:0]``
+     - 32
+     - 2,291.52 to 2,329.92
+     - Metal2, Metal4
+   * - north
+     - ``apb_pslverr``
+     - 1
+     - 2,291.52
+     - Metal2
+   * - north
+     - ``scan_in[12]``
+     - 1
+     - 2,292.48
+     - Metal4
+   * - north
+     - ``apb_pready``
+     - 1
+     - 2,293.44
+     - Metal2
+   * - north
+     - ``scan_out[12]``
+     - 1
+     - 2,293.44
+     - Metal4
+   * - east
+     - ``rec_tdata[63:0]``
+     - 64
+     - 224.28 to 383.88
+     - Metal3
+   * - east
+     - ``rec_tvalid``
+     - 1
+     - 336.00
+     - Metal3
+
+Every input is timed as driven by an ``sg13g2_buf_4`` and every output with
+20 fF of load. The chip must meet these port budgets, counted from the mean
+clock arrival at the block's port registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Pins
+     - Clock
+     - Budget outside the block
+   * - ``tap_a_t*``, ``tap_b_t*``
+     - its tap clock
+     - inputs valid 0.4 to 2.9 ns after the clock edge
+   * - ``rec_tvalid``, ``rec_tdata``
+     - ``core``
+     - outputs sampled 4.2 ns before the next edge
+   * - APB inputs and outputs
+     - ``pclk``
+     - 8 ns each way
+   * - ``scan_in``, ``scan_out``, functional mode
+     - the chain's clock
+     - a quarter period (2.08, 1.6 and 5.0 ns), since the paths exist
+   * - resets
+     - none
+     - asynchronous, bounded by one period of the fastest clock that reads them
+
+Clocks
+------
+
+All four clocks are unrelated. The block has no PLL or divider of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Period (ns)
+     - Source
+   * - ``core_clk``
+     - 8.333
+     - PLL beside the southwest corner
+   * - ``tap_a_clk``
+     - 6.399
+     - ingress MAC receive clock (156.25 MHz + 100 ppm)
+   * - ``tap_b_clk``
+     - 6.399
+     - egress MAC receive clock
+   * - ``pclk``
+     - 20
+     - system APB clock
+
+The insertion from each clock pin to the block's registers is given below,
+earliest to latest, as each level's timing model holds it for a sharp edge at
+the pin. The chip's clock tree must balance its own sinks against these
+figures. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
+-40 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Clock pin
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``pcr_top`` ``core_clk``
+     - 4.06 to 4.35
+     - 2.60 to 2.80
+     - 1.78 to 1.94
+   * - ``pcr_top`` ``tap_a_clk``
+     - 2.05 to 2.16
+     - 1.30 to 1.37
+     - 0.87 to 0.92
+   * - ``pcr_top`` ``tap_b_clk``
+     - 1.76 to 1.93
+     - 1.12 to 1.23
+     - 0.76 to 0.82
+   * - ``pcr_top`` ``pclk``
+     - 1.40 to 1.44
+     - 0.90 to 0.91
+     - 0.60 to 0.61
+   * - ``pcr_slice`` ``core_clk``
+     - 1.12 to 1.31
+     - 0.72 to 0.88
+     - 0.50 to 0.63
+
+Inside the top the core clock reaches each slice's clock port 2.82 to 3.23 ns
+after ``core_clk`` at slow (1.23 to 1.39 ns at fast), early by the slice's own
+insertion, so that the slice registers land near the top's register target of
+4.25 ns (1.84 ns at fast). On the routed layout the core insertion is at most
+4.56 ns against the limit of 5.1 ns, and the skew over all core sinks, slice
+registers included, is 0.60 ns with the early and late derates against the
+limit of 0.7 ns. The tap trees reach at most 2.30 ns (skew 0.32 ns) and
+2.20 ns (skew 0.37 ns) against 2.7 and 0.5 ns. The 22 clock pins of the 19
+SRAMs, timed flat with the slices, lie within 0.11 ns of the register target
+at slow against a budget of 0.1 ns (the banks of ``u_slice_2`` are 0.10 to
+0.11 ns early) and within 0.04 ns at fast. The trunk report (``make
+trunk-report``) lists every figure by gate, port and SRAM clock pin.
+
+Spine ports between the levels
+------------------------------
+
+Every slice port is a single-cycle core path along the spine. Of the 8.08 ns
+left after the setup uncertainty, the top gets 6.0 ns and the slice 2.08 ns.
+The top needs about 0.5 ns of clock to output, 1.0 ns for up to 4.5 mm of
+repeated wire with derate, and up to 0.7 ns of skew between its branch and the
+slice. The slice needs its port buffer, up to 0.3 mm to the boundary flop and
+setup. Hold takes no credit for the top's wire, so the boundary flops keep
+their margin against the skew between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 20 15
+
+   * - Slice ports
+     - Top (ns)
+     - Slice (ns)
+     - Hold (ns)
+   * - requests, credits, bucket, results, events, ``busy``
+     - 6.0
+     - 2.08
+     - 0
+   * - ``core_rst_n`` (released by the top's synchronizer)
+     - 4.0
+     - 4.08
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - 6.0
+     - 2.08
+     - 0
+
+The reset is given more of the cycle inside the slice, because it fans out to
+every flop there through about five buffer levels.
+
+Resets and scan
+---------------
+
+``core_rst_n``, ``tap_a_rst_n``, ``tap_b_rst_n`` and ``presetn`` are active
+low, asserted asynchronously and released through a two-flop synchronizer in
+each domain that reads them. Each can be asserted alone. The slices receive the
+core reset already synchronized.
+
+Thirteen mux-D scan chains run from ``scan_in[12:0]`` to ``scan_out[12:0]``,
+one clock domain a chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 35 30
+
+   * - Chain
+     - Clock
+     - Where
+     - Length (flops)
+   * - 0 to 7
+     - ``core_clk``
+     - slice s, its chain c at index 2s + c
+     - 1,607 (c = 0), 1,608 (c = 1)
+   * - 8, 9
+     - ``core_clk``
+     - spine
+     - 1,811 each
+   * - 10
+     - ``tap_a_clk``
+     - west end
+     - 2,090
+   * - 11
+     - ``tap_b_clk``
+     - west end
+     - 2,090
+   * - 12
+     - ``pclk``
+     - spine middle
+     - 94
+
+The top passes chains 0 to 7 straight to the slices' own scan ports. In
+functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In shift
+mode both are held at 1 and every clock runs at 40 ns. ``scan_en`` then opens
+every clock gate through its test enable and selects the scan input of every
+flop, and ``scan_mode`` bypasses the reset synchronizers. The tester launches
+and samples scan data a quarter period (10 ns) from its clock edge. The
+longest chain loads in about 84 us. The flow writes the chain order into
+``build/pcr_top/place/scan_chains.txt`` and
+``build/pcr_slice/place/scan_chains.txt``.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps 2.2 um wide at a 75.6 um
+pitch over the whole block. Each slice carries its own grid up to vertical
+TopMetal1 supply pins (14 ``VDD`` and 15 ``VSS`` straps from its south to its
+north end), which the top joins from TopMetal2.
+
+Static IR drop is budgeted at 3% of the supply per rail for the block, 1.5%
+inside the top and 1.5% inside each slice, since the drops of the two levels
+add. The last sign-off run measured 0.119% in the top and 0.036% in the
+slice. The chip grid's own drop up to the TopMetal2 straps is outside this
+budget.
+
+Regional clock gates
+--------------------
+
+Six latch-based gates (``sg13g2_slgcp_1``) sit in a column beside the core
+clock pin: one for each slice, one for the statistics, record and registers,
+and one for the front end. Every core sink except the clock control block sits
+behind exactly one of them, so in idle only the trunk root and the clock
+control block toggle. Each enable register sits on the ungated trunk at the
+common target latency beside its gate, loads at the edge that loads the first
+request for its region, and the gate passes the next edge. The path from the
+enable register to the gate therefore loses the gate-to-sink latency of its
+cycle. Figures are from the trunk report of the routed top, setup at slow and
+hold at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 17 17
+
+   * - Gate
+     - Enable register
+     - Gate output, slow (ns)
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+   * - front end
+     - ``u_clkctl.fe_enable_q``
+     - 0.40 to 0.44
+     - 3.00
+     - 1.92
+   * - slice 0
+     - ``u_clkctl.slice_enable_q[0]``
+     - 0.39 to 0.43
+     - 2.88
+     - 1.95
+   * - slice 1
+     - ``u_clkctl.slice_enable_q[1]``
+     - 0.39 to 0.43
+     - 2.61
+     - 2.02
+   * - slice 2
+     - ``u_clkctl.slice_enable_q[2]``
+     - 0.40 to 0.44
+     - 2.87
+     - 1.96
+   * - slice 3
+     - ``u_clkctl.slice_enable_q[3]``
+     - 0.39 to 0.43
+     - 2.58
+     - 2.04
+   * - statistics
+     - ``u_clkctl.stats_enable_q``
+     - 0.38 to 0.42
+     - 2.65
+     - 2.02
+
+In shift mode ``scan_en`` forces every gate open, and all enables reset to 1.
+Idle standard-cell power is 4.9% of the sustained workload's (3.31 mW against
+68.16 mW at the typical corner), against the limit of 15%.
+
+Views and make targets
+----------------------
+
+The LEF abstracts and timing models of both levels are committed under
+``views/``, each written in a session of its own corner. The build writes the
+same files, with the same header, into ``build/LEVEL/views``, and the sign-off
+command's ``rebuilt`` check requires the two to agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``views/pcr_top.lef``, ``views/pcr_slice.lef``
+     - abstracts with pins, obstructions over every routing layer and the
+       supply pins
+   * - ``views/pcr_top_slow.lib``, ``_typ.lib``, ``_fast.lib`` (and the
+       slice's)
+     - timing models at slow, typical and fast
+   * - ``build/LEVEL/views/LEVEL.v``
+     - routed netlist, slices and SRAMs as instances
+   * - ``build/LEVEL/views/LEVEL_CORNER.spef``
+     - parasitics of the routed level, one nominal extraction for every
+       corner
+   * - ``build/LEVEL/views/LEVEL.sdc``
+     - the functional constraints the models were written with, without the
+       driving cells
+   * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - the constraints of each mode
+   * - ``build/pcr_top/final/final.gds``
+     - the top's layout merged with the slices', the cells' and the SRAMs'
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - File
-     - Content
-   * - ``pcr_top.lef``
-     - abstract with pins, obstructions and the supply straps
-   * - ``pcr_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
-       written in a session of its own corner
-   * - ``pcr_top.v``
-     - routed netlist, slices and SRAMs as instances
-   * - ``pcr_top_slow.spef`` and the others
-     - parasitics of the routed top, one nominal extraction for every corner
-   * - ``pcr_top.sdc``
-     - the functional constraints the models were written with, without the
-       driving cells
-   * - ``final.gds``
-     - the top's layout merged with the slice's layout and the kit's cell and
-       SRAM layouts
+   * - Target
+     - What it does
+   * - ``make views-slice``, ``make views-top``
+     - the abstract, timing models, netlist, parasitics and constraints of a
+       routed level
+   * - ``make gds-slice``, ``make gds-top``
+     - the merged GDS of a level
+   * - ``make check-abstract``
+     - the slice's abstract as the top reads it: every signal pin on the south
+       edge facing the spine, obstructions over Metal1 to Metal5, supply
+       straps on TopMetal1, and no warning about the slice in the top's stage
+       logs but the one on the unread ``scan_mode``
+   * - ``make trunk-report``
+     - latency at every regional gate, slice clock port and SRAM clock pin,
+       the enables' timing and the power figure of the routed top
+   * - ``make manifest``
+     - path, size and SHA-256 of every hand-off file in
+       ``build/release/manifest.txt``, failing when one is missing
 
-The slice's own views are in ``build/pcr_slice/views`` and are only needed to
-time the top flat, as ``make check-flat-timing`` does.
+Open and waived items
+---------------------
 
-Pins and clocks
----------------
-
-The tap pins are on the west edge, the record pins on the east edge and the APB
-pins on the north edge, split between the two channels beside ``u_slice_1``.
-``core_clk`` enters at the southwest corner and should be driven from the PLL
-there. The chip must bring each of the four clocks to its pin with the input
-delays and periods that ``constraints/pcr_top.func.sdc`` assumes: tap inputs
-0.4 to 2.9 ns after their tap clock, the record outputs valid 4.2 ns before
-the next core edge, and 8 ns each way on APB. The clock insertion from each
-clock pin is in ``runs/trunk_report.txt`` (core at most 4.56 ns at slow).
-
-The four resets are active low and asynchronous and can be asserted one at a
-time. The block synchronizes each in its own domain.
-
-Scan
-----
-
-Thirteen chains run from ``scan_in[12:0]`` to ``scan_out[12:0]``, one clock
-domain a chain. ``scan_en`` and ``scan_mode`` are held at 0 in functional
-operation. In shift mode every clock runs at 40 ns with both held at 1, which
-opens every clock gate and bypasses the reset synchronizers. The chain lengths
-and order are written by the flow into ``build/pcr_top/place/scan_chains.txt``
-and ``build/pcr_slice/place/scan_chains.txt``.
-
-Power
------
-
-The block takes about 93 mW at the typical corner on the sustained workload,
-by the sign-off command's estimate on the routed netlists. The static IR drop
-inside the block is at most 1.5% of the supply in the top and 1.5% in each
-slice, so the chip grid must hold its own drop to the block's straps within
-the rest of the 3% budget.
+- Mutants at both levels: 24 (slice) and 25 (top) of 30 caught, against 26.
+- The top's ``levels`` check stays open while the slice is open.
+- The top's DRC runs without the deck's extra rules, which did not finish in
+  three hours on this die.

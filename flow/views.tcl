@@ -29,9 +29,26 @@ set_propagated_clock [all_clocks]
 read_spef $build/final/final.spef
 file copy -force $build/final/final.spef $dir/${level}_$corner.spef
 
+# HEADERS
+# The writers begin a file with a comment line of their own that names them and their version. It is replaced by
+# one naming this script, so that a built view and its committed copy stay equal whatever wrote them.
+proc set_header {file text} {
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  if {[regexp {^(#.*|/\*.*\*/\s*)$} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set target [open $file w]
+  puts $target $text
+  puts -nonewline $target [join $lines \n]
+  close $target
+}
+
 # VIEWS
 # One corner per session, since with several loaded every view takes the slow corner's clock to output.
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
+set_header $dir/${level}_$corner.lib "/* written by make views from flow/views.tcl, corner $corner */"
 # The clock record gives the level above the partition's insertion, so the top writes none.
 if {$level eq "pcr_slice"} {
   set scene [[lindex [sta::scenes] 0] name]
@@ -40,5 +57,6 @@ if {$level eq "pcr_slice"} {
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+  set_header $dir/$level.lef "# written by make views from flow/views.tcl"
   write_verilog $dir/$level.v
 }

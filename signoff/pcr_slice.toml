@@ -58,3 +58,12 @@ reason = "scan flops and chains are added after the floorplan, and the RTL ties 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pcr_slice.lef"
+built = "build/pcr_slice/views/pcr_slice.lef"
+
+[[rebuilt]]
+committed = "views/pcr_slice_*.lib"
+built = "build/pcr_slice/views/pcr_slice_*.lib"

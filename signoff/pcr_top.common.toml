@@ -171,3 +171,12 @@ reason = "scan flops and chains are added after the floorplan, and the RTL ties 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pcr_top.lef"
+built = "build/pcr_top/views/pcr_top.lef"
+
+[[rebuilt]]
+committed = "views/pcr_top_*.lib"
+built = "build/pcr_top/views/pcr_top_*.lib"

@@ -1,0 +1,1 @@
+/^  OBS$/,/^  END$/{/^    LAYER Metal3 ;$/{N;d;}}
