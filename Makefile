@@ -218,3 +218,4 @@ FORCE:
 
 include ci.mk
 include checks.mk
+include pictures.mk
