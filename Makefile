@@ -219,3 +219,4 @@ FORCE:
 include ci.mk
 include checks.mk
 include pictures.mk
+include reports.mk

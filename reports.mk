@@ -1,0 +1,22 @@
+.PHONY: paths paths-slice paths-top
+
+# WORST PATHS
+# The five worst setup and hold paths of the routed level in each mode and corner, one session each, timed as in
+# the flow's final reports. They read what the flow left in build/ and start no flow step.
+PATH_DIR := $(BUILD_DIR)/reports
+PATH_PARTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_DIR)/paths.$(mode).$(corner).txt))
+
+paths: $(PATH_DIR)/worst_paths.txt
+
+paths-slice paths-top:
+	$(MAKE) LEVEL=pcr_$(subst paths-,,$@) paths
+
+$(PATH_DIR)/paths.%.txt: FORCE
+	@for file in $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(BLOCK_VIEWS); do \
+		test -f $$file || { echo "FAIL paths: $$file is missing"; exit 1; }; \
+	done
+	$(call run,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) PATHS_FILE=$@ \
+		$(call layout,flow/worst_paths.tcl,$(PATH_DIR)/paths.$*.log),$(PATH_DIR)/paths.$*.log)
+
+$(PATH_DIR)/worst_paths.txt: $(PATH_PARTS)
+	cat $^ > $@
