@@ -36,6 +36,42 @@ if {$timing_driven} {
 }
 step placement
 
+# READ DATA REGISTERS
+# Timing-driven placement pulls the registers of a bank's read data towards the compare logic, which can lie on the
+# far side of the bank, and the memory's read path then pays for a buffer and a slow edge. Every register that a
+# bank data output loads goes back beside its pin on the band side, in two rows, and is legalized with the rest.
+if {[info exists bank_reach]} {
+  set block [ord::get_db_block]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set moved 0
+  foreach bank [instances_of $bank_master $bank_pattern] {
+    set box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set below [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![[$inst getMaster] isSequential]} {
+          continue
+        }
+        set row [expr {$moved % 2}]
+        set width [microns [[$inst getMaster] getWidth]]
+        set load_x [expr {[microns $x] - $width / 2}]
+        set load_y [expr {$below ? [microns [$box yMin]] - $macro_halo - ($row + 1) * $row_height
+                                 : [microns [$box yMax]] + $macro_halo + $row * $row_height}]
+        $inst setLocation [expr {round($load_x * [$block getDbUnitsPerMicron])}] \
+          [expr {round($load_y * [$block getDbUnitsPerMicron])}]
+        incr moved
+      }
+    }
+  }
+  puts "read data registers beside their pins: $moved"
+  detailed_placement
+}
+
 # REPAIR
 estimate_parasitics -placement
 
