@@ -41,6 +41,7 @@
       "rtl/pcr_sync.sv",
       "rtl/pcr_tap_rx.sv",
       "rtl/pcr_top.sv",
+      "tb/pcr_bank_fault.sv",
       "tb/pcr_tb.sv"
     ],
     "inc": [],

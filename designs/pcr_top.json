@@ -73,6 +73,7 @@
   "bench": {
     "top": "pcr_tb",
     "files": [
+      "tb/pcr_bank_fault.sv",
       "tb/pcr_tb.sv"
     ],
     "inc": [],

@@ -432,6 +432,9 @@ Records
 
 One record beat leaves for each match, in the cycle that ``rec_tvalid`` is 1.
 Records can follow each other in consecutive cycles. Losses give no record.
+While ``rec_tvalid`` is 0, ``rec_tdata`` holds the last record beat. From core
+reset until the first record it reads 0xFFFF000000000000, which is sequence
+number 0xFFFF with every other field 0.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +477,10 @@ when:
 - it writes ``BUCKET_PERIOD`` outside 2,048 to 128,849,018,
 - it writes ``STATS_CMD`` with op 3,
 - it addresses a core register while the core is in reset (as seen in pclk).
+
+``apb_pready`` is 1 for exactly one pclk cycle per access, in its access phase.
+In every other cycle ``apb_pslverr`` is 0 and ``apb_prdata`` holds the value of
+the last completed access, which is 0 after a write, an error or ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +690,8 @@ Each reset can be asserted alone, at any time, while the other domains run.
      - While asserted
      - After release
    * - ``core_rst_n``
-     - All core logic is reset, slices included. ``rec_tvalid`` is 0. Both
+     - All core logic is reset, slices included. ``rec_tvalid`` is 0 and
+       ``rec_tdata`` holds its reset value. Both
        FIFOs are emptied from both sides. Each tap side holds its write
        pointer at 0 and refuses and counts every header. Core registers answer
        with ``apb_pslverr``, and an access waiting on the core completes with
@@ -775,3 +783,11 @@ slower crossing in the implementation makes the figure larger, never smaller.
 The target is at most 16. The pipeline gives 9, and the figure reads 10 because
 the front-end gate, closed after an idle gap, passes its first edge one cycle
 later than this derivation assumes.
+
+Every record of the run is checked against its exact cycle, and so are the
+isolated lookups of the credits run. A header used for this is placed so that
+its first beat is written into the FIFO right after a chosen core edge. The
+latency run also places lookups one edge inside and one edge outside each
+window in which the front-end gate passes edges in an otherwise idle chip
+(after a bucket advance, an insert and a lookup that hits, as the
+specification gives them). Those inside read 9, the others 10.

@@ -145,6 +145,13 @@ passes its first edge one cycle after the beat becomes readable. We allow up to
 five pipeline registers along the spine if the long wires need them, and keep
 the last cycle in reserve.
 
+The figure is exact for every uncontended lookup. It is 9 when the front-end
+gate passes the edge at which the header's first beat becomes readable (the
+third core edge after the FIFO write), and 10 when it does not. Which edges the
+gate passes in an otherwise idle chip is given under the regional gates below.
+An insert runs through the same cycles up to its compare at cycle 6. Its write
+is in the bank pins at cycle 7 and reaches the bank at cycle 8.
+
 The result credit loop must close within 8 cycles. That is the time from a
 result leaving the slice (cycle 7) until an operation started on its returned
 credit leaves the slice in turn. Four credits then carry four results every 8
@@ -292,6 +299,10 @@ Bucket timer and match window
 passed and every slice reports ``bucket_seen`` equal to ``ctl_bucket`` and
 ``sweep_done``. A bank is therefore never reused with rows still valid. Write
 P for ``BUCKET_PERIOD`` and T\ :sub:`s` for the sweep time.
+
+The first period starts with the core reset. Counting the first core edge after
+``core_rst_n`` rises as edge 1, ``ctl_bucket`` first advances at edge P + 2,
+and then every P edges while the sweeps finish in time.
 
 An entry inserted during period p sits in bank p mod 4. That bank is swept
 during period p+3, when it is the retiring bank. The age of the entry when the sweep
@@ -547,6 +558,18 @@ request, so it cannot hold the gate open alone. The dispatch and credit terms
 bridge that gap. ``SPINE_HOLD`` is 4 because a slice clears its output pulses
 on its last gated edge, the receiving register needs the next edge to see them
 low, and the counters behind it take up to two more edges. One cycle is spare.
+
+Enable timing. Cycles are counted as in the pipeline table, from the edge that
+reads the operation's last beat. The slice's ``busy`` is loaded with 1 from
+cycle 3 through cycle 8 for an insert, whose write reaches the bank at cycle 8,
+and through cycle 10 for a lookup that hits, whose result credit is back at
+cycle 10. The slice enable register falls one edge after ``busy``, at cycle 10
+or 12, and the front-end enable register falls ``SPINE_HOLD`` + 1 edges later,
+at cycle 15 or 17. In an otherwise idle chip the front-end gate therefore passes
+every edge from the first read through cycle 15 of an insert and through cycle
+17 of a lookup that hits. A bucket advance at edge C raises every slice enable
+at C + 1, and the front-end gate passes edges C + 3 to C + 11 when every
+retiring bank is empty.
 
 Tap clocks serve small trees at the west edge: insertion at most 2.7 ns and skew
 at most 0.5 ns. The capture registers and every FIFO entry sit behind tap clock
@@ -897,11 +920,16 @@ separately from the RTL, and selects a run with ``+test=NAME``.
        bucket changes have emptied the banks. Prints
        ``FIGURE header_interval_cycles`` and gives the activity for power
    * - latency
-     - isolated lookups to each slice and bank after long idle gaps. Prints
+     - isolated lookups to each slice and bank after long idle gaps, and
+       lookups placed on either side of the edges where the front-end gate
+       opens at a bucket advance or closes after an insert or a hit. Every
+       record must leave at exactly its cycle. Prints
        ``FIGURE record_latency_cycles``
    * - reset_core
-     - core reset alone in mid-traffic, and an access in the first cycle after
-       it ends
+     - core reset alone in mid-traffic with entries in every bank of slice 0,
+       and an access in the first cycle after it ends. Every old entry misses
+       afterwards with no record or loss, and requests that arrive during the
+       initial clear wait for its end
    * - reset_taps
      - each tap reset alone in mid-header, and a header starting in the first
        cycle after it ends
@@ -912,10 +940,10 @@ separately from the RTL, and selects a run with ``+test=NAME``.
      - isolated request pairs with idle gaps, and credit starvation that
        overflows both FIFOs, with later headers checked
    * - duplicates
-     - duplicate pairs and forced collisions. The parity error counter is
-       read and must stay 0. No parity error is injected, because the
-       testbench does not reach inside the design, so the parity check on a
-       bank row is not exercised
+     - duplicate pairs and forced collisions, and two rows with one stored
+       bit flipped through the fault hook of the testbench's bank model. Such
+       a row misses, is overwritten by an insert or swept without a loss, and
+       counts in ``PARITY_ERRORS`` at every read
    * - window
      - delays just under 2P and just over 4P, the minimum period at full load
        on one slice, sweep walks of nearly a whole bank in an idle chip timed

@@ -150,6 +150,12 @@ class Entry:
         self.bearer = bearer
         self.bucket_low = bucket_low
         self.bucket_high = bucket_high
+        self.parity_bad = False
+
+    def row_value(self):
+        """The 64-bit bank row: valid, tag, time, bearer and even parity."""
+        value = (1 << 63) | (self.tag << 42) | ((self.time & MASK32) << 10) | (self.bearer << 1)
+        return value | (bin(value).count("1") & 1)
 
 
 # CORRELATOR
@@ -232,7 +238,10 @@ class Correlator:
                 kept = []
                 for e in self.rows[s][row]:
                     if low >= e.bucket_high + 4:
-                        self.stats[e.bearer].lose()
+                        if e.parity_bad:
+                            self.counters[PARITY_ERRORS] += 1
+                        else:
+                            self.stats[e.bearer].lose()
                     else:
                         kept.append(e)
                 if kept:
@@ -272,6 +281,10 @@ class Correlator:
                     raise Ambiguous(f"insert at {t_ns} ns: bank of an earlier entry is uncertain")
                 same_bank.append(e)
         new_entry = Entry(tag, time & MASK32, bearer, low, high)
+        if same_bank and same_bank[0].parity_bad:
+            self.counters[PARITY_ERRORS] += 1
+            entries.remove(same_bank[0])
+            same_bank = []
         if same_bank:
             old = same_bank[0]
             if old.tag == tag:
@@ -291,8 +304,11 @@ class Correlator:
         self.counters[LOOKUPS] += 1
         slice_, row, tag = split_signature(signature(header, length))
         hits = []
-        for e in self.rows[slice_].get(row, []):
-            if e.tag != tag:
+        entries = self.rows[slice_].get(row, [])
+        if any(e.parity_bad for e in entries):
+            self.counters[PARITY_ERRORS] += 1
+        for e in entries:
+            if e.tag != tag or e.parity_bad:
                 continue
             if self.doubtful(e, high):
                 raise Ambiguous(f"lookup at {t_ns} ns may race the sweep")
@@ -315,6 +331,15 @@ class Correlator:
         self.sequence = (self.sequence + 1) & MASK16
         self.records.append(record)
         return record
+
+    def flip_bit(self, header, length, time):
+        """Mark the live entry of this header as holding a flipped bit and return its row and value."""
+        slice_, row, tag = split_signature(signature(header, length))
+        for e in self.rows[slice_].get(row, []):
+            if e.tag == tag and e.time == time & MASK32 and not e.parity_bad:
+                e.parity_bad = True
+                return row, e.row_value()
+        raise ValueError("no live entry to corrupt")
 
     def settle(self, from_ns, to_ns):
         """Sweep up to from_ns and require that no sweep result can land before to_ns."""
@@ -348,3 +373,48 @@ def header_beats(length):
     beats = (length + 7) // 8
     last_keep = (1 << (length - 8 * (beats - 1))) - 1
     return beats, last_keep
+
+
+# EGRESS TIMING
+# Core edges are numbered as the bench counts them. A header's first beat written into its FIFO after
+# edge n is readable at edge n + 3, and the signature unit reads one beat per passed edge from there.
+FIFO_CROSSING_EDGES = 3
+EGRESS_CYCLES = 9  # last beat read to the edge that loads rec_tvalid
+INSERT_GATE_CYCLES = 15  # last front-end edge passed after an isolated insert, in its own cycles
+HIT_GATE_CYCLES = 17  # the same after an isolated lookup that hits
+BUCKET_GATE_EDGES = (3, 11)  # front-end edges passed after the edge that advances ctl_bucket
+
+
+def first_bucket_edge(release_edge, period):
+    """Edge that first advances ctl_bucket, counted from the first core edge after core_rst_n rises."""
+    return release_edge + 1 + period
+
+
+class FrontEndGate:
+    """Edges that the front-end gate passes in an otherwise idle chip."""
+
+    def __init__(self):
+        self.open = []
+
+    def last_read_edge(self, write_edge, beats):
+        readable = write_edge + FIFO_CROSSING_EDGES
+        return readable + (0 if self.passes(readable) else 1) + beats - 1
+
+    def passes(self, edge):
+        return any(first <= edge <= last for first, last in self.open)
+
+    def insert(self, write_edge, beats=8):
+        start = write_edge + FIFO_CROSSING_EDGES
+        self.open.append((start + 1, self.last_read_edge(write_edge, beats) + INSERT_GATE_CYCLES))
+
+    def hit(self, write_edge, beats=8):
+        start = write_edge + FIFO_CROSSING_EDGES
+        self.open.append((start + 1, self.last_read_edge(write_edge, beats) + HIT_GATE_CYCLES))
+
+    def bucket(self, advance_edge):
+        self.open.append((advance_edge + BUCKET_GATE_EDGES[0], advance_edge + BUCKET_GATE_EDGES[1]))
+
+    def record_cycles(self, write_edge, beats=8):
+        """Cycles from the last beat read, as the bench derives it for a gate that is open, to rec_tvalid."""
+        readable = write_edge + FIFO_CROSSING_EDGES
+        return self.last_read_edge(write_edge, beats) + EGRESS_CYCLES - (readable + beats - 1)

@@ -134,3 +134,72 @@ def test_delay_wraps_modulo_two_to_the_32():
     data = packet()
     model.insert(1000, data, len(data), 0xFFFFFF00, 1)
     assert model.lookup(2000, data, len(data), 0x100)["delay"] == 0x200
+
+
+def test_row_value_has_even_parity():
+    entry = m.Entry(0x1ABCDE, 0x89ABCDEF, 0x1F3, 0, 0)
+    value = entry.row_value()
+    assert value >> 63 == 1
+    assert (value >> 42) & 0x1FFFFF == 0x1ABCDE
+    assert (value >> 10) & m.MASK32 == 0x89ABCDEF
+    assert (value >> 1) & 0x1FF == 0x1F3
+    assert bin(value).count("1") % 2 == 0
+
+
+def test_bad_row_misses_and_is_overwritten():
+    model = chip()
+    data = packet()
+    model.insert(1000, data, len(data), 1000, 5)
+    model.flip_bit(data, len(data), 1000)
+    assert model.lookup(1500, data, len(data), 1500) is None
+    assert model.counters[m.PARITY_ERRORS] == 1
+    assert model.counters[m.LOOKUP_MISS] == 1
+    assert model.insert(1800, data, len(data), 1800, 6) == "written"
+    assert model.counters[m.PARITY_ERRORS] == 2
+    assert model.lookup(2400, data, len(data), 2400)["bearer"] == 6
+    assert model.counters[m.PARITY_ERRORS] == 2
+
+
+def test_bad_row_is_swept_without_a_loss():
+    model = chip()
+    model.set_period(0, 2048)
+    data = packet()
+    model.insert(1000, data, len(data), 0, 3)
+    model.flip_bit(data, len(data), 0)
+    model.settle(1000 + 5 * 2048 * m.CORE_PERIOD_NS, 1000 + 5 * 2048 * m.CORE_PERIOD_NS)
+    assert model.stats[3].loss == 0
+    assert model.counters[m.PARITY_ERRORS] == 1
+    assert model.lookup(1000 + 5.5 * 2048 * m.CORE_PERIOD_NS, data, len(data), 7) is None
+    assert model.counters[m.PARITY_ERRORS] == 1
+
+
+def test_core_reset_empties_the_banks():
+    model = chip()
+    data = packet()
+    model.insert(1000, data, len(data), 1000, 5)
+    model.core_reset(5000)
+    assert model.lookup(6000, data, len(data), 6000) is None
+    assert model.counters[m.LOOKUP_MISS] == 1
+    assert model.stats[5].words() == (0, 0, 0)
+
+
+def test_record_cycles_after_an_idle_gap_and_behind_an_open_gate():
+    gate = m.FrontEndGate()
+    assert gate.record_cycles(1000) == m.EGRESS_CYCLES + 1
+    gate.insert(1000)
+    assert gate.record_cycles(1000) == m.EGRESS_CYCLES + 1
+    assert gate.record_cycles(1001) == m.EGRESS_CYCLES
+    assert gate.record_cycles(1023) == m.EGRESS_CYCLES
+    assert gate.record_cycles(1024) == m.EGRESS_CYCLES + 1
+
+
+def test_gate_windows_of_a_hit_and_a_bucket_advance():
+    gate = m.FrontEndGate()
+    gate.hit(1000)
+    assert gate.record_cycles(1025) == m.EGRESS_CYCLES
+    assert gate.record_cycles(1026) == m.EGRESS_CYCLES + 1
+    gate = m.FrontEndGate()
+    advance = m.first_bucket_edge(25, 2048)
+    assert advance == 2074
+    gate.bucket(advance)
+    assert [gate.record_cycles(advance + k) for k in (-1, 0, 8, 9)] == [10, 9, 9, 10]

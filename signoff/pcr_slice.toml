@@ -36,6 +36,7 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/pcr_sram_1p_512x64_model.sv"
 
 # The statistics memories stand in the top around the slice, which the bench runs in place.
 [[macro]]

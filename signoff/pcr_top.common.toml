@@ -70,6 +70,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/pcr_sram_1p_512x64_model.sv"
 
 [[macro]]
 name = "pcr_slice"
