@@ -35,9 +35,9 @@ MACRO pcr_slice
   PIN busy
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.199000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.927000 LAYER Metal4 ;
-    ANTENNADIFFAREA 0.632400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.265000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.372500 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  603.74 0 603.94 0.72 ;
@@ -46,16 +46,13 @@ MACRO pcr_slice
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.161775 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 2.050000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.841500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.405000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 1.839000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.397000 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 13.502964 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 60.876069 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
+    ANTENNAGATEAREA 1.450800 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 2.839262 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 12.727806 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.074649 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  694.94 0 695.14 0.72 ;
@@ -64,13 +61,16 @@ MACRO pcr_slice
   PIN core_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 40.653000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 183.118500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 30.983900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.801000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 139.603500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.284500 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.938600 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 46.277318 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 209.235044 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.377111 LAYER Via4 ;
+    ANTENNAGATEAREA 0.906100 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 5.448986 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 25.265253 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.319302 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
         RECT  578.78 0 578.98 0.72 ;
@@ -105,8 +105,8 @@ MACRO pcr_slice
   PIN evt_collision
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.512000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.484000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -127,8 +127,8 @@ MACRO pcr_slice
   PIN evt_miss
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.569000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.740500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.167000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.855000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -162,8 +162,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -188,8 +188,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 21.221612 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 93.644689 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.086997 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 94.743590 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -201,8 +201,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 30.878206 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 134.304030 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -214,8 +214,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -227,8 +227,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -238,10 +238,12 @@ MACRO pcr_slice
   PIN req_bearer[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.748000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.546000 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 32.430403 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 144.084250 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 33.208792 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 149.235348 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -253,8 +255,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.979854 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 101.556777 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 29.133700 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 129.249085 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -329,8 +331,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -342,8 +344,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -446,8 +448,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 21.221612 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 93.644689 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.086997 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 94.743590 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -487,8 +489,8 @@ MACRO pcr_slice
     ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.622711 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 101.597986 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 23.488096 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 102.696887 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -579,10 +581,10 @@ MACRO pcr_slice
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 12.197842 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 56.801329 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.086997 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 94.743590 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  1025.18 0 1025.38 0.72 ;
@@ -684,8 +686,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -723,8 +725,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -736,8 +738,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 20.424909 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 90.059524 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 21.290294 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 91.158425 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -801,8 +803,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -814,8 +816,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -855,8 +857,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -868,8 +870,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -894,8 +896,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 29.875458 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 132.586997 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 30.740843 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 133.685898 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -920,8 +922,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -933,8 +935,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -1080,8 +1082,8 @@ MACRO pcr_slice
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 22.100733 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 97.600733 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 22.966118 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 98.699634 LAYER Metal4 ;
     ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
@@ -1105,10 +1107,10 @@ MACRO pcr_slice
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 10.019231 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 46.519700 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 12.729110 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 59.192031 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  725.66 0 725.86 0.72 ;
@@ -1150,8 +1152,8 @@ MACRO pcr_slice
   PIN res_bearer[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.387000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.921500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.235000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.237500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1161,8 +1163,8 @@ MACRO pcr_slice
   PIN res_bearer[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.303000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.386000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.387000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.764000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1172,8 +1174,8 @@ MACRO pcr_slice
   PIN res_bearer[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.113000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.580500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.121000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.116500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1183,8 +1185,6 @@ MACRO pcr_slice
   PIN res_bearer[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.747000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.519000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1203,8 +1203,8 @@ MACRO pcr_slice
   PIN res_bearer[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.205000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.940500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.229000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.548500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1227,8 +1227,8 @@ MACRO pcr_slice
   PIN res_delay[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.775000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.582000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.339000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.620000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1238,6 +1238,8 @@ MACRO pcr_slice
   PIN res_delay[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.375000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.701000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1300,8 +1302,8 @@ MACRO pcr_slice
   PIN res_delay[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.315000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.566000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.147000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.810000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1311,8 +1313,6 @@ MACRO pcr_slice
   PIN res_delay[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.155000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1322,8 +1322,8 @@ MACRO pcr_slice
   PIN res_delay[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.279000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.332000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.179000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.882000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1333,8 +1333,8 @@ MACRO pcr_slice
   PIN res_delay[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.177000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.877500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.361000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.705500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1344,8 +1344,8 @@ MACRO pcr_slice
   PIN res_delay[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.875000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.478000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.631000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.880000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1377,8 +1377,8 @@ MACRO pcr_slice
   PIN res_delay[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.285000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.345500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.410000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.025000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1388,6 +1388,8 @@ MACRO pcr_slice
   PIN res_delay[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.135000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.783000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1397,8 +1399,8 @@ MACRO pcr_slice
   PIN res_delay[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.867000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.460000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.538000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.479500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1419,8 +1421,8 @@ MACRO pcr_slice
   PIN res_delay[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.213000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 14.512500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.289000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.354500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1441,6 +1443,8 @@ MACRO pcr_slice
   PIN res_delay[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.247000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.260000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1461,8 +1465,6 @@ MACRO pcr_slice
   PIN res_delay[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.199000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.927000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1492,8 +1494,8 @@ MACRO pcr_slice
   PIN res_delay[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.153000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.823500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.420000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.025000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1545,8 +1547,8 @@ MACRO pcr_slice
   PIN res_delay[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.271000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.314000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.339000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.620000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1556,8 +1558,8 @@ MACRO pcr_slice
   PIN res_delay[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.303000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.386000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.371000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.692000 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1587,11 +1589,13 @@ MACRO pcr_slice
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.829000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.892500 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.967200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 4.333541 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 18.748967 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.111973 LAYER Via4 ;
+    ANTENNAGATEAREA 0.483600 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 18.627378 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 84.893508 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.223946 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  1.82 0 2.02 0.72 ;
@@ -1613,13 +1617,13 @@ MACRO pcr_slice
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.931000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.869500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.015000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.247500 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 19.873828 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 91.709663 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 19.043443 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 88.602657 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  3.74 0 3.94 0.72 ;
@@ -1658,9 +1662,9 @@ MACRO pcr_slice
   PIN sweep_done
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.403000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.989000 LAYER Metal4 ;
-    ANTENNADIFFAREA 0.632400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.137000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.787500 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  685.34 0 685.54 0.72 ;
