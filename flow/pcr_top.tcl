@@ -77,6 +77,7 @@ set antenna_cell sg13g2_antennanp
 set fanout_limit 8                    ;# the kit's, diodes included
 set antenna_margin 30
 set route_setup_floor -0.10           ;# worst setup slack at global route that detailed routing starts from
+set extracted_cap_factors {slow 1.12 fast 0.88}   ;# sign-off's corners of the nominal extraction rules
 set routed_hold_margin 0.0            ;# the repair pads narrow ends for coupling by itself on extracted routes
 
 # FINISH

@@ -124,10 +124,16 @@ step detailed_route
 # drop gate's branch up to 0.27 ns faster, so the core branches and the tap and APB gates are balanced once more on
 # the extracted wires. The pads are routed as an ECO: every other cell is locked while the pads are legalized,
 # and the nets that they split are routed again.
+# The kit's extraction rules hold one nominal model. Sign-off times its slow corner with that model's
+# capacitance raised 12% and its fast corner with it lowered 12%, so each corner here reads a copy scaled the
+# same way, and the repairs on extracted routes see the loads that sign-off will see.
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::dir/balance.spef
-  read_spef $::dir/balance.spef
+  foreach {corner_name factor} $::extracted_cap_factors {
+    exec python3 scripts/scale_spef.py $::dir/balance.spef $factor $::dir/balance_$corner_name.spef
+    read_spef -corner $corner_name $::dir/balance_$corner_name.spef
+  }
 }
 extract_for_timing
 write_trunk_report $dir/routed_first_trunk.rpt
@@ -176,7 +182,7 @@ step routed_clock_balance
 # every other cell locked, and the nets on their pins are routed again. On extracted routes the repair pads the
 # ends that meet hold narrowly for coupling by itself, so it gets no margin here: the stage's 0.10 ns on top
 # took 3,800 buffers, against 81 without.
-proc hold_eco {round} {
+proc timing_eco {check margin round} {
   set block [ord::get_db_block]
   set masters [dict create]
   set locked {}
@@ -188,7 +194,7 @@ proc hold_eco {round} {
     }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::routed_hold_margin
+  repair_timing -$check -${check}_margin $margin
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -217,7 +223,7 @@ proc hold_eco {round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "hold ECO round $round: [llength $touched] cells added or resized, [dict size $nets] nets routed again"
+  puts "$check ECO round $round: [llength $touched] cells added or resized, [dict size $nets] nets routed again"
   global_route -end_incremental
   if {[dict size $nets] == 0} {
     return 0
@@ -229,8 +235,19 @@ proc hold_eco {round} {
   extract_for_timing
   return [dict size $nets]
 }
+# SETUP ON EXTRACTED ROUTES
+# The register read multiplexer of u_regs runs long nets from weak cells, and met setup by 0.3 ns on the nominal
+# extraction but missed by 0.2 ns at sign-off's slow corner. With the scaled copies read above, setup is
+# repaired on the extracted routes in the same kind of ECO rounds, before hold.
 foreach round {1 2 3} {
-  if {[hold_eco $round] == 0} {
+  if {[timing_eco setup $::tree_setup_margin $round] == 0} {
+    break
+  }
+}
+step setup_eco
+
+foreach round {1 2 3} {
+  if {[timing_eco hold $::routed_hold_margin $round] == 0} {
     break
   }
 }
