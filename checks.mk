@@ -168,7 +168,7 @@ check-power:
 	cp $(TOP_NETLIST) $(POWER_DIR)/pcr_top.v
 	cp $(SLICE_SPEF) $(POWER_DIR)/pcr_slice.spef
 	$(if $(TOP_SPEF),cp $(TOP_SPEF) $(POWER_DIR)/pcr_top.spef)
-	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v tb/pcr_tb.sv > $(POWER_DIR)/files.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v tb/pcr_bank_fault.sv tb/pcr_tb.sv > $(POWER_DIR)/files.f
 	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/sim.log) \
 		|| { grep -v warning $(POWER_DIR)/sim.log | tail -n 20; echo "FAIL check-power: the workload run failed"; exit 1; }
 	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "FAIL check-power: the workload run did not pass"; exit 1; }
