@@ -86,3 +86,36 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4621.0 x 1988.3
      - 40,169
+   * - :doc:`r04_closure`
+     - 2a646a6
+     - pcr_slice
+     - GDS, whole sign-off (PASS)
+     - +0.198
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1121.8 x 1538.5
+     - 20,024
+   * - :doc:`r04_closure`
+     - 2b7567e
+     - pcr_top
+     - GDS, whole sign-off (FAIL: setup)
+     - -0.199
+     - -0.545
+     - +0.057
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - not counted
+   * - :doc:`r04_closure`
+     - 2a646a6
+     - pcr_top
+     - GDS, whole sign-off (PASS)
+     - +0.534
+     - 0
+     - +0.057
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - 40,503
