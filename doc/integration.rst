@@ -61,77 +61,77 @@ and north edges and y from the south edge on the west and east edges.
    * - west
      - ``tap_b_tuser[56:0]``
      - 57
-     - 27.72 to 284.76
-     - Metal3
-   * - west
-     - ``tap_a_tuser[56:0]``
-     - 57
-     - 41.16 to 430.08
-     - Metal3
-   * - west
-     - ``tap_a_tdata[63:0]``
-     - 64
-     - 44.52 to 347.76
+     - 27.72 to 379.68
      - Metal3
    * - west
      - ``tap_b_tdata[63:0]``
      - 64
-     - 63.84 to 377.16
+     - 34.44 to 335.16
      - Metal3
    * - west
-     - ``tap_b_tkeep[7:0]``
-     - 8
-     - 65.52 to 353.64
+     - ``tap_a_tdata[63:0]``
+     - 64
+     - 39.48 to 332.64
      - Metal3
    * - west
      - ``tap_a_tkeep[7:0]``
      - 8
-     - 78.96 to 321.72
+     - 52.08 to 328.44
      - Metal3
    * - west
-     - ``tap_a_clk``
-     - 1
-     - 131.88
-     - Metal3
-   * - west
-     - ``tap_a_tlast``
-     - 1
-     - 147.84
-     - Metal3
-   * - west
-     - ``tap_a_tvalid``
-     - 1
-     - 149.52
-     - Metal3
-   * - west
-     - ``tap_a_rst_n``
-     - 1
-     - 178.92
-     - Metal3
-   * - west
-     - ``scan_out[11:10]``
-     - 2
-     - 225.96 to 229.32
+     - ``tap_b_tkeep[7:0]``
+     - 8
+     - 79.80 to 210.84
      - Metal3
    * - west
      - ``tap_b_tlast``
      - 1
-     - 325.92
+     - 169.68
+     - Metal3
+   * - west
+     - ``tap_a_rst_n``
+     - 1
+     - 190.68
+     - Metal3
+   * - west
+     - ``tap_a_tlast``
+     - 1
+     - 197.40
+     - Metal3
+   * - west
+     - ``tap_a_clk``
+     - 1
+     - 198.24
+     - Metal3
+   * - west
+     - ``tap_a_tuser[56:0]``
+     - 57
+     - 204.12 to 430.08
+     - Metal3
+   * - west
+     - ``scan_out[11:10]``
+     - 2
+     - 223.44 to 226.80
+     - Metal3
+   * - west
+     - ``tap_a_tvalid``
+     - 1
+     - 225.12
      - Metal3
    * - west
      - ``tap_b_tvalid``
      - 1
-     - 355.32
-     - Metal3
-   * - west
-     - ``tap_b_rst_n``
-     - 1
-     - 364.56
+     - 359.52
      - Metal3
    * - west
      - ``tap_b_clk``
      - 1
-     - 378.00
+     - 360.36
+     - Metal3
+   * - west
+     - ``tap_b_rst_n``
+     - 1
+     - 390.60
      - Metal3
    * - west
      - ``scan_in[11:10]``
@@ -151,12 +151,12 @@ and north edges and y from the south edge on the west and east edges.
    * - north
      - ``apb_pwdata[31:0]``
      - 32
-     - 1,149.12 to 1,163.52
+     - 1,149.12 to 1,164.48
      - Metal2, Metal4
    * - north
      - ``pclk``
      - 1
-     - 1,164.48
+     - 1,158.72
      - Metal2
    * - north
      - ``apb_pwrite``
@@ -167,17 +167,17 @@ and north edges and y from the south edge on the west and east edges.
      - ``apb_penable``
      - 1
      - 1,168.32
-     - Metal4
+     - Metal2
    * - north
      - ``apb_psel``
      - 1
      - 1,168.32
-     - Metal2
+     - Metal4
    * - north
-     - ``apb_prdata[31:0]``
-     - 32
-     - 2,291.52 to 2,329.92
-     - Metal2, Metal4
+     - ``apb_pready``
+     - 1
+     - 2,291.52
+     - Metal4
    * - north
      - ``apb_pslverr``
      - 1
@@ -187,26 +187,26 @@ and north edges and y from the south edge on the west and east edges.
      - ``scan_in[12]``
      - 1
      - 2,292.48
-     - Metal4
-   * - north
-     - ``apb_pready``
-     - 1
-     - 2,293.44
      - Metal2
    * - north
      - ``scan_out[12]``
      - 1
-     - 2,293.44
+     - 2,292.48
      - Metal4
+   * - north
+     - ``apb_prdata[31:0]``
+     - 32
+     - 2,293.44 to 2,329.92
+     - Metal2, Metal4
    * - east
      - ``rec_tdata[63:0]``
      - 64
-     - 224.28 to 383.88
+     - 220.08 to 345.24
      - Metal3
    * - east
      - ``rec_tvalid``
      - 1
-     - 336.00
+     - 340.20
      - Metal3
 
 Every input is timed as driven by an ``sg13g2_buf_4`` and every output with
@@ -276,38 +276,43 @@ figures. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
      - Typical (ns)
      - Fast (ns)
    * - ``pcr_top`` ``core_clk``
-     - 4.06 to 4.35
-     - 2.60 to 2.80
-     - 1.78 to 1.94
+     - 3.95 to 4.20
+     - 2.52 to 2.69
+     - 1.73 to 1.86
    * - ``pcr_top`` ``tap_a_clk``
-     - 2.05 to 2.16
-     - 1.30 to 1.37
-     - 0.87 to 0.92
+     - 1.75 to 1.90
+     - 1.12 to 1.21
+     - 0.76 to 0.83
    * - ``pcr_top`` ``tap_b_clk``
-     - 1.76 to 1.93
-     - 1.12 to 1.23
-     - 0.76 to 0.82
+     - 1.78 to 1.94
+     - 1.14 to 1.23
+     - 0.77 to 0.84
    * - ``pcr_top`` ``pclk``
-     - 1.40 to 1.44
-     - 0.90 to 0.91
-     - 0.60 to 0.61
+     - 1.72 to 1.77
+     - 1.12 to 1.16
+     - 0.76 to 0.81
    * - ``pcr_slice`` ``core_clk``
-     - 1.12 to 1.31
-     - 0.72 to 0.88
-     - 0.50 to 0.63
+     - 1.03 to 1.19
+     - 0.66 to 0.78
+     - 0.45 to 0.56
 
-Inside the top the core clock reaches each slice's clock port 2.82 to 3.23 ns
-after ``core_clk`` at slow (1.23 to 1.39 ns at fast), early by the slice's own
+Inside the top the core clock reaches each slice's clock port 2.80 to 3.20 ns
+after ``core_clk`` at slow (1.23 to 1.38 ns at fast), early by the slice's own
 insertion, so that the slice registers land near the top's register target of
-4.25 ns (1.84 ns at fast). On the routed layout the core insertion is at most
-4.56 ns against the limit of 5.1 ns, and the skew over all core sinks, slice
+4.06 ns (1.77 ns at fast). On the routed layout the core insertion is at most
+4.41 ns against the limit of 5.1 ns, and the skew over all core sinks, slice
 registers included, is 0.60 ns with the early and late derates against the
-limit of 0.7 ns. The tap trees reach at most 2.30 ns (skew 0.32 ns) and
-2.20 ns (skew 0.37 ns) against 2.7 and 0.5 ns. The 22 clock pins of the 19
-SRAMs, timed flat with the slices, lie within 0.11 ns of the register target
-at slow against a budget of 0.1 ns (the banks of ``u_slice_2`` are 0.10 to
-0.11 ns early) and within 0.04 ns at fast. The trunk report (``make
-trunk-report``) lists every figure by gate, port and SRAM clock pin.
+limit of 0.7 ns. The tap trees reach at most 2.19 ns (skew 0.35 ns) and
+2.08 ns (skew 0.34 ns) against 2.7 and 0.5 ns. The 22 clock pins of the 19
+SRAMs, timed flat with the slices, lie within 0.19 ns of the top's register
+target at slow and within 0.105 ns at fast, so they miss the budget of 0.1 ns
+as it is written. Banks 0 and 1 of ``u_slice_0`` are 0.19 ns late at slow,
+which is 0.086 ns inside the slice against its registers plus 0.11 ns for
+slice 0's branch against the top's registers, and banks 0 and 1 of
+``u_slice_1`` and ``u_slice_3`` are 0.10 to 0.11 ns late. The 0.1 ns macro
+share therefore holds per slice but not against the top's registers. The
+trunk report (``make trunk-report``) lists every figure by gate, port and SRAM
+clock pin.
 
 Spine ports between the levels
 ------------------------------
@@ -404,7 +409,7 @@ north end), which the top joins from TopMetal2.
 
 Static IR drop is budgeted at 3% of the supply per rail for the block, 1.5%
 inside the top and 1.5% inside each slice, since the drops of the two levels
-add. The last sign-off run measured 0.119% in the top and 0.036% in the
+add. The last sign-off run measured 0.124% in the top and 0.034% in the
 slice. The chip grid's own drop up to the TopMetal2 straps is outside this
 budget.
 
@@ -434,37 +439,37 @@ hold at fast.
    * - front end
      - ``u_clkctl.fe_enable_q``
      - 0.40 to 0.44
-     - 3.00
-     - 1.92
+     - 3.18
+     - 1.86
    * - slice 0
      - ``u_clkctl.slice_enable_q[0]``
-     - 0.39 to 0.43
-     - 2.88
-     - 1.95
+     - 0.39 to 0.44
+     - 2.91
+     - 1.93
    * - slice 1
      - ``u_clkctl.slice_enable_q[1]``
-     - 0.39 to 0.43
-     - 2.61
-     - 2.02
+     - 0.40 to 0.44
+     - 2.88
+     - 1.94
    * - slice 2
      - ``u_clkctl.slice_enable_q[2]``
-     - 0.40 to 0.44
-     - 2.87
-     - 1.96
+     - 0.38 to 0.42
+     - 3.21
+     - 1.84
    * - slice 3
      - ``u_clkctl.slice_enable_q[3]``
      - 0.39 to 0.43
-     - 2.58
-     - 2.04
+     - 2.73
+     - 1.98
    * - statistics
      - ``u_clkctl.stats_enable_q``
-     - 0.38 to 0.42
-     - 2.65
-     - 2.02
+     - 0.40 to 0.45
+     - 2.77
+     - 1.96
 
 In shift mode ``scan_en`` forces every gate open, and all enables reset to 1.
-Idle standard-cell power is 4.9% of the sustained workload's (3.31 mW against
-68.16 mW at the typical corner), against the limit of 15%.
+Idle standard-cell power is 4.4% of the sustained workload's (2.97 mW against
+67.77 mW at the typical corner), against the limit of 15%.
 
 Views and make targets
 ----------------------
@@ -525,7 +530,15 @@ command's ``rebuilt`` check requires the two to agree.
 Open and waived items
 ---------------------
 
-- Mutants at both levels: 24 (slice) and 25 (top) of 30 caught, against 26.
-- The top's ``levels`` check stays open while the slice is open.
-- The top's DRC runs without the deck's extra rules, which did not finish in
-  three hours on this die.
+- The top's DRC in sign-off runs without the deck's extra rules, as the
+  sign-off command's release bars do for a block over 10,000 cells. A run
+  of the full deck on the release layout is recorded in the release record.
+- Measured against the top's own registers, the clock pins of banks 0 and 1
+  of ``u_slice_0`` arrive 0.19 ns late at slow, over the 0.1 ns share that
+  the plan gives macro pins. The share holds inside each slice, and the core
+  skew over all sinks (0.60 ns with derates) meets 0.7 ns.
+- Hold at the fast corner is thin on the scan hops between tap FIFO entries
+  (+0.057 ns in sign-off), because the entry gates are balanced only on their
+  means. The chip's tap clocks must not add skew inside the block.
+- Most of the always-on clock control logic is placed mid-spine. Only the gate
+  column and the enable registers sit at the west end.
