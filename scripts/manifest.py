@@ -56,7 +56,7 @@ def main():
         return 1
 
     # The top's GDS is the merged one: its own layout with the slices', the cells' and the SRAMs'.
-    lines = [f"commit {commit()}", ""]
+    lines = [f"Release manifest written by make manifest (scripts/manifest.py) from the build of commit {commit()}.", ""]
     lines.append(f"{'level':<10} {'kind':<10} {'bytes':>10}  {'sha256':<64}  path")
     for level, kind, path in files:
         lines.append(f"{level:<10} {kind:<10} {os.path.getsize(path):>10}  {sha256_of(path)}  {path}")
