@@ -119,3 +119,25 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4621.0 x 1988.3
      - 40,503
+   * - :doc:`r05_release`
+     - e0899d5
+     - pcr_slice
+     - GDS, release sign-off from a fresh clone (PASS)
+     - +0.198
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1121.8 x 1538.5
+     - 20,024
+   * - :doc:`r05_release`
+     - e0899d5
+     - pcr_top
+     - GDS, release sign-off from a fresh clone (PASS)
+     - +0.534
+     - 0
+     - +0.057
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - 40,503
