@@ -100,9 +100,10 @@ bars do for a design of over 10,000 cells. A run of the full deck with them
 (``signoff/pcr_top_full_deck.toml``, ``--only drc`` on one core, with a time-out
 of about five hours per tool) was started at 18:50 on the r03 layout, and a
 second at 20:53 on the release layout, whose DEF equals the one built here.
-When this record was written neither run had ended. The first had finished
-the extra rules and the well rules after about two hours and twenty minutes
-and was running the main deck's front-end rules. The second was running the
+When this record was written neither run had ended. The first had ended its run of
+the extra rules after about two hours and twenty minutes and its well rules
+after eight more minutes, and was running the main deck's front-end rules.
+The sign-off command reads those results only when every part has ended. The second was running the
 extra rules. Neither has a verdict yet, so the full deck on the release layout
 is unchecked, and this record is amended when a run ends.
 
