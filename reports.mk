@@ -19,4 +19,5 @@ $(PATH_DIR)/paths.%.txt: FORCE
 		$(call layout,flow/worst_paths.tcl,$(PATH_DIR)/paths.$*.log),$(PATH_DIR)/paths.$*.log)
 
 $(PATH_DIR)/worst_paths.txt: $(PATH_PARTS)
-	cat $^ > $@
+	{ echo "Worst paths of $(LEVEL), written by make paths-$(LEVEL:pcr_%=%) (flow/worst_paths.tcl) at commit $$(git rev-parse --short HEAD)."; \
+	echo "Timed at the flow's nominal extraction; sign-off's slow corner takes 12% more capacitance."; cat $^; } > $@
