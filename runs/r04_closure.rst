@@ -225,7 +225,8 @@ Worst paths
 each mode and corner, timed by the flow's extraction at the nominal
 capacitance, so setup reads higher than in sign-off (the slice's worst
 setup path in sign-off is the compare, +0.198 ns, and in this report a bank
-read, +0.394 ns). The first of each::
+read, +0.394 ns). All five of each, with the stage that dominates each
+path, are in ``r04_worst_paths.txt``. The first of each::
 
   pcr_slice func slow setup        +0.394  u_bank_1.u_macro/A_DOUT[12] -> u_match.read_data_q[76]/D (core/core)
   pcr_slice func slow hold         +0.346  u_scheduler.bank_wdata[193]/Q -> u_bank_3.u_macro/A_DIN[1] (core/core)

@@ -82,7 +82,15 @@ tap_b 2.076 ns and 0.342 ns (limits 2.7 and 0.5 ns); starting utilization
 67.768 mW, limit 15%); flat timing of the top with its four slices meets
 setup and hold in both modes at slow and fast; the slice abstract has its
 pins on the south edge, obstructions on Metal1 to Metal5 and supply straps on
-TopMetal1. The trunk report is ``trunk_report.txt``.
+TopMetal1. For that check ``make check-abstract`` read the slice's LEF, the
+port list of its netlist, the placement of the four copies in the top's final
+DEF (all at y = 442.26 um, north orientation, above the spine) and the top's
+floorplan, placement, clock tree, routing and finishing logs. The only
+warning there about the slice is that its unused ``scan_mode`` pin has no
+gate behind it for the antenna check, which the check allows with that
+reason. The slice's supply pins are on TopMetal1 only. Its Metal5 straps are
+inside the abstract's obstruction, as the floorplan section of the
+specification has it. The trunk report is ``trunk_report.txt``.
 
 Manifest
 --------
