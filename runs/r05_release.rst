@@ -108,12 +108,26 @@ bars do for a design of over 10,000 cells. A run of the full deck with them
 (``signoff/pcr_top_full_deck.toml``, ``--only drc`` on one core, with a time-out
 of about five hours per tool) was started at 18:50 on the r03 layout, and a
 second at 20:53 on the release layout, whose DEF equals the one built here.
-When this record was written neither run had ended. The first had ended its run of
-the extra rules after about two hours and twenty minutes and its well rules
-after eight more minutes, and was running the main deck's front-end rules.
-The sign-off command reads those results only when every part has ended. The second was running the
-extra rules. Neither has a verdict yet, so the full deck on the release layout
-is unchecked, and this record is amended when a run ends.
+The first run ended in ERROR after 3 hours 47 minutes::
+
+  ERROR drc  2 of 3 items passed, 13593 s
+        error run: klayout exited with -9: no output
+
+The kernel's out-of-memory handler had stopped its extra-rules part at
+32.6 GB resident, after about 2 hours 20 minutes, while other runs shared the
+machine. That part gave no result. The parts of the main deck ended, with no
+marker in the well and front-end rules, and 16,384 ``metal1_pin_Offgrid``
+markers in the back-end rules. These lie over all four slices, between y = 890
+and 1,814 um, on the superseded r03 build, whose merged GDS differs from the
+release's. The same back-end part, run again by hand with one thread on the
+release run's merged GDS, ended with no marker in 5 minutes. The release run
+itself, with two threads, also had none. Why the r03 build showed the markers
+was not found.
+
+The second run, on the release layout, was still in its extra-rules part
+(26 GB resident) when this record was written. So the extra rules have not
+been checked on the release layout, and the record is to be amended when the
+run ends.
 
 What was not checked
 --------------------
