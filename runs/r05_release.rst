@@ -125,7 +125,7 @@ itself, with two threads, also had none. Why the r03 build showed the markers
 was not found.
 
 The second run, on the release layout, was still in its extra-rules part
-(26 GB resident) when this record was written. So the extra rules have not
+after 3 hours 9 minutes (30 GB resident) when this record was last amended. So the extra rules have not
 been checked on the release layout, and the record is to be amended when the
 run ends.
 
