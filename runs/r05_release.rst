@@ -33,6 +33,12 @@ clone of the same commit with an empty home folder in 8 minutes 33 seconds.
 Figures
 -------
 
+.. image:: pcr_top_routed.png
+   :width: 640
+
+.. image:: pcr_slice_routed.png
+   :width: 320
+
 .. list-table::
    :header-rows: 1
 
