@@ -2,9 +2,15 @@ Azores-PCR interface
 ====================
 
 This is what is seen at the ports and registers of ``pcr_top`` and
-``pcr_slice``. The testbench and the reference model are checked against it.
-The architecture, the pipeline, the match window and the derivations of the
-limits are in the specification.
+``pcr_slice`` in release 1.1. The testbench and the reference model are checked
+against it. The architecture, the pipeline, the match window and the
+derivations of the limits are in the specification.
+
+Release 1.1 adds a delay alarm: record bit 43, the threshold register
+``DELAY_ALARM`` and the counter ``ALARMS``. Release 1.0 differs only there. Its
+record bit 43 is always 0, and offsets 0x034 and 0x0C0 are unmapped, so an
+access to either completes with ``apb_pslverr``. Ports, the slice and every
+other register and figure are the same in both releases.
 
 A transfer is one of: a tap beat, a record beat, an APB access, and on the
 slice a request, a result or a credit. No port accepts a transfer while the
@@ -432,9 +438,9 @@ Records
 
 One record beat leaves for each match, in the cycle that ``rec_tvalid`` is 1.
 Records can follow each other in consecutive cycles. Losses give no record.
-While ``rec_tvalid`` is 0, ``rec_tdata`` holds the last record beat. From core
-reset until the first record it reads 0xFFFF000000000000, which is sequence
-number 0xFFFF with every other field 0.
+While ``rec_tvalid`` is 0, ``rec_tdata`` holds the last record beat, alarm flag
+included. From core reset until the first record it reads 0xFFFF000000000000,
+which is sequence number 0xFFFF with every other field 0.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +454,10 @@ number 0xFFFF with every other field 0.
      - ingress bearer (from the matched row)
    * - ``[42:41]``
      - slice
-   * - ``[47:43]``
+   * - ``[43]``
+     - alarm: 1 when the delay is greater than the ``DELAY_ALARM`` threshold
+       in force for this record (unsigned compare). 0 in release 1.0
+   * - ``[47:44]``
      - 0
    * - ``[63:48]``
      - record sequence number, 0 after core reset, +1 per record, wraps at 2^16
@@ -456,6 +465,16 @@ number 0xFFFF with every other field 0.
 Records from different slices can leave in an order that differs from the
 egress header order. The testbench matches records to expectations by content
 and checks that the sequence numbers run without a gap.
+
+The threshold in force for a record is the value of ``DELAY_ALARM`` at the core
+edge that loads the record into ``rec_tdata``. A write therefore applies to
+every record that leaves at the first core edge after the edge that writes the
+register, and to every later one. As seen at the ports, that edge lies inside
+the APB access: after the setup phase starts and at least two pclk edges before
+``apb_pready``. So every record that leaves before the access starts is
+compared with the old threshold, every record that leaves after ``apb_pready``
+with the new one, and during the access the change happens between two
+consecutive records, once.
 
 
 Registers
@@ -542,6 +561,12 @@ the last completed access, which is 0 after a write, an error or ``presetn``.
      - RO
      - 0
      - ``[3:0]`` delay shift in force
+   * - 0x034
+     - ``DELAY_ALARM``
+     - RW
+     - 0xFFFFFFFF
+     - alarm threshold in ns. A record whose delay is greater sets its bit 43.
+       Every value is accepted. At the reset value no record is flagged
    * - 0x040 + 4w
      - ``BEARER_EN0`` to ``BEARER_EN15``
      - RW
@@ -598,8 +623,14 @@ the last completed access, which is 0 after a write, an error or ``presetn``.
      - RO
      - 0
      - collisions in slice s
+   * - 0x0C0
+     - ``ALARMS``
+     - RO
+     - 0
+     - records sent with bit 43 set
 
-Counters are 32 bits, wrap, and are never cleared by a read. A counter read
+Counters are 32 bits, wrap, and are never cleared by a read. ``ALARMS``
+counts a flagged record at the same core edge at which ``RECORDS`` counts it. A counter read
 returns the count at one core edge between the start of the access and
 ``apb_pready``. ``TAP_A_DROP`` and ``TAP_B_DROP`` are the tap-side counts
 brought over in Gray code, and are exact once the tap has been idle for 16 core
@@ -669,6 +700,13 @@ Requests that meet
    * - counter read against increments
      - The read returns the count at one edge. An increment in that cycle
        appears in this read or the next
+   * - ``DELAY_ALARM`` write against records
+     - The threshold changes between two consecutive records, at the first
+       core edge after the write (see Records). For records that leave during
+       the access the change-over point is free
+   * - ``ALARMS`` read against a flagged record
+     - As for any counter: a record flagged around the read appears in this
+       read or the next
    * - ``BEARER_EN`` write against inserts
      - An insert is checked when dispatched. For inserts dispatched around the
        write's completion the order is free, so tests change enables with tap A
@@ -697,8 +735,9 @@ Each reset can be asserted alone, at any time, while the other domains run.
        with ``apb_pslverr``, and an access waiting on the core completes with
        ``apb_pslverr`` once the reset is seen in pclk. ``ID`` and ``STATUS``
        answer normally
-     - Registers hold their reset values: ``BUCKET_PERIOD`` 120000, all bearers
-       disabled, counters and sequence number 0, shift 0. Tap drop counts
+     - Registers hold their reset values: ``BUCKET_PERIOD`` 120000,
+       ``DELAY_ALARM`` 0xFFFFFFFF, all bearers disabled, counters (``ALARMS``
+       included) and sequence number 0, shift 0. Tap drop counts
        continue. Banks and statistics are cleared (512 cycles). A tap resumes at
        the first beat after a ``tlast`` once it sees the core out of reset, and
        a header in progress then is refused and counted. At full load some
