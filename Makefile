@@ -220,3 +220,4 @@ include ci.mk
 include checks.mk
 include pictures.mk
 include reports.mk
+include eco.mk
