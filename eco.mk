@@ -3,6 +3,7 @@
 # 1.0, and the layout stage edits that routed database. Release 1.0's own stages are not touched.
 ECO_DIR := build/eco
 ECO_PATCH := eco/release_1_1.patch
+ECO_FROZEN := signoff/pcr_top.r1_1.frozen.toml
 ECO_SOURCES := rtl tb model
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL = $(ECO_SRC)/rtl/pcr_pkg.sv $(filter-out $(ECO_SRC)/rtl/pcr_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
@@ -57,8 +58,10 @@ $(ECO_DIR)/plan/plan.tcl: $(ECO_DIR)/plan/inputs.sha256
 	python3 scripts/eco_diff.py --routed $(FROZEN_TOP)/final/final.v --old-synth $(FROZEN_TOP)/synth/synth.v \
 		--synth $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBERTY) --hold scan_en=0 scan_mode=0 \
 		--skip-ports 'scan_out*' --work $(ECO_DIR)/plan/proofs --plan $(ECO_DIR)/plan/plan.json \
-		--report $(ECO_DIR)/plan/report.txt --tcl $@ > $(ECO_DIR)/plan/plan.log 2>&1 \
-		|| { tail -n 20 $(ECO_DIR)/plan/plan.log; exit 1; }
+		--report $(ECO_DIR)/plan/report.txt --tcl $@ --frozen $(ECO_DIR)/plan/frozen.toml \
+		> $(ECO_DIR)/plan/plan.log 2>&1 || { tail -n 20 $(ECO_DIR)/plan/plan.log; exit 1; }
+	@cmp -s $(ECO_DIR)/plan/frozen.toml $(ECO_FROZEN) || { rm -f $@; \
+		echo "$(ECO_FROZEN) differs from the plan: review and copy $(ECO_DIR)/plan/frozen.toml"; exit 1; }
 
 # LAYOUT STAGE
 # The routed and filled top of release 1.0, edited, legalized, routed again where it changed and repaired.

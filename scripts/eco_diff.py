@@ -397,6 +397,22 @@ def tcl(value):
     return "{" + text + "}" if re.search(r"[\s$\[\]\\;\"{}]", text) or not text else text
 
 
+def write_frozen(plan, path):
+    """The exceptions that sign-off's comparison with the frozen layout needs for this plan."""
+    with open(path, "w") as out:
+        out.write("# Written by scripts/eco_diff.py from the ECO plan (make eco-plan).\n")
+        out.write("[frozen]\nexcept = [\n")
+        for name in plan["removed"]:
+            out.write(f"  '{name}',\n")
+        for flop in plan["flops"]:
+            out.write(f"  '{flop['name']}',\n")
+        out.write('  "eco_clock_*",\n]\n')
+        out.write('reason = "The cells listed first drive nothing once the changed endpoints take their new cones, '
+                  'so the ECO removes them. The new registers join the clock tree of their regional gate as sinks, '
+                  'and where the leaves near them are full they hang eight at a time on new leaf buffers '
+                  '(eco_clock_*) under the level above."\n')
+
+
 def write_tcl(plan, path):
     """Lists for the layout stage: new cells, new registers, endpoint connections and removed cells."""
     with open(path, "w") as out:
@@ -421,6 +437,7 @@ def main():
     parser.add_argument("--plan", required=True, help="JSON plan for the layout stage")
     parser.add_argument("--report", required=True, help="readable comparison")
     parser.add_argument("--tcl", required=True, help="the plan as Tcl lists for the layout stage")
+    parser.add_argument("--frozen", required=True, help="the [frozen] exceptions of the plan, as TOML")
     args = parser.parse_args()
 
     library = parse_liberty(args.liberty)
@@ -581,6 +598,7 @@ def main():
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1)
     write_tcl(plan, args.tcl)
+    write_frozen(plan, args.frozen)
 
     # REPORT
     with open(args.report, "w") as out:

@@ -1,13 +1,7 @@
 include = "signoff/pcr_top.limits.toml"
-design = "designs/pcr_top.json"
 
 [vars]
 slice_views = "build/pcr_slice/views"
-
-[files]
-synth = "build/pcr_top/synth/synth.v"
-def = "build/pcr_top/final/final.def"
-gds = "build/pcr_top/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -156,11 +150,6 @@ names = [
 ]
 reason = "tuser carries a 48-bit PTP time, of which only bits 31:0 are used for delays modulo 2^32"
 
-[[allow]]
-what = "constant_output"
-names = ["rec_tdata[43]", "rec_tdata[44]", "rec_tdata[45]", "rec_tdata[46]", "rec_tdata[47]"]
-reason = "bits 47:43 of a delay record are reserved and always zero"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -172,12 +161,3 @@ reason = "scan flops and chains are added after the floorplan, and the RTL ties 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-
-# HAND-OFF VIEWS
-[[rebuilt]]
-committed = "views/pcr_top.lef"
-built = "build/pcr_top/views/pcr_top.lef"
-
-[[rebuilt]]
-committed = "views/pcr_top_*.lib"
-built = "build/pcr_top/views/pcr_top_*.lib"

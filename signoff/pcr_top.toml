@@ -1,4 +1,4 @@
-include = "signoff/pcr_top.common.toml"
+include = ["signoff/pcr_top.common.toml", "signoff/pcr_top.r1_0.toml"]
 name = "pcr_top"
 
 # DECKS

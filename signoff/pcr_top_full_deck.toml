@@ -1,4 +1,4 @@
-include = "signoff/pcr_top.common.toml"
+include = ["signoff/pcr_top.common.toml", "signoff/pcr_top.r1_0.toml"]
 name = "pcr_top"
 
 # The full DRC deck, extra rules included, on the top's GDS. It runs flat on one core for

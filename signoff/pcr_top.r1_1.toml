@@ -1,0 +1,29 @@
+# Release 1.1: the ECO on the routed top of release 1.0, from the patched copy of the sources.
+design = "designs/pcr_top_eco.json"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/final/final.def"
+gds = "build/eco/final/final.gds"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[44]", "rec_tdata[45]", "rec_tdata[46]", "rec_tdata[47]"]
+reason = "bits 47:44 of a delay record are reserved and always zero"
+
+# CROSSINGS OF THE CHANGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_clkctl.u_sync_presetn.stage1_q"]
+reason = "presetn reaches the core side of the bridge through this synchronizer, so its reset begins just after a core edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.alarm_rdata_q", "u_regs.alarm_read_q"]
+reason = "alarm read data and its select, held while the acknowledge is high and taken by pclk only after the synchronized acknowledge"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/pcr_top/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
