@@ -12,7 +12,7 @@ paths-slice paths-top:
 	$(MAKE) LEVEL=pcr_$(subst paths-,,$@) paths
 
 $(PATH_DIR)/paths.%.txt: FORCE
-	@for file in $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef $(BLOCK_VIEWS); do \
+	@for file in $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.spef scripts/scale_spef.py $(BLOCK_VIEWS); do \
 		test -f $$file || { echo "FAIL paths: $$file is missing"; exit 1; }; \
 	done
 	$(call run,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) PATHS_FILE=$@ \
@@ -20,4 +20,5 @@ $(PATH_DIR)/paths.%.txt: FORCE
 
 $(PATH_DIR)/worst_paths.txt: $(PATH_PARTS)
 	{ echo "Worst paths of $(LEVEL), written by make paths-$(LEVEL:pcr_%=%) (flow/worst_paths.tcl) at commit $$(git rev-parse --short HEAD)."; \
-	echo "Timed at the flow's nominal extraction; sign-off's slow corner takes 12% more capacitance."; cat $^; } > $@
+	echo "Timed as sign-off times the routes: the nominal extraction with 12% more capacitance at the slow corner and 12% less at the fast one."; \
+	cat $^; } > $@

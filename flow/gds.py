@@ -65,5 +65,8 @@ if via_count == 0:
 
 if errors:
     sys.exit(f"{errors} errors, {gds_file} not written")  # noqa: F821
-stream.write(gds_file)  # noqa: F821
+# No time stamps, so that one database always streams to the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)  # noqa: F821
 print(f"wrote {gds_file}")  # noqa: F821

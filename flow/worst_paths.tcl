@@ -10,7 +10,13 @@ read_db $build/final/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final/final.spef
+
+# The kit's rules hold one nominal model, which sign-off times with 12% more capacitance at the slow corner and
+# 12% less at the fast one, so the report reads a copy scaled the same way and its first line is sign-off's slack.
+set cap_factor [dict get {slow 1.12 fast 0.88} $corner]
+set scaled_spef [file rootname $out_file].spef
+exec python3 scripts/scale_spef.py $build/final/final.spef $cap_factor $scaled_spef
+read_spef $scaled_spef
 
 proc ns {seconds} {
   return [expr {$seconds * 1e9}]
