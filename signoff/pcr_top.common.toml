@@ -89,7 +89,7 @@ reason = "each tap reset is released by its own synchronizer in the tap domain a
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "released by the pclk synchronizer and, into the core, by the synchronizer that returns the bridge to idle"
+reason = "released by the pclk synchronizer and, into the core, by the synchronizer that returns the bridge to idle (in release 1.1 a two-flop synchronizer of presetn comes first)"
 
 [[crossing]]
 scheme = "synchroniser"

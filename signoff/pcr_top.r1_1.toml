@@ -13,12 +13,6 @@ reason = "bits 47:44 of a delay record are reserved and always zero"
 
 # CROSSINGS OF THE CHANGE
 [[crossing]]
-scheme = "synchroniser"
-from = ["presetn"]
-to = ["u_clkctl.u_sync_presetn.stage1_q"]
-reason = "presetn reaches the core side of the bridge through this synchronizer, so its reset begins just after a core edge"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.alarm_rdata_q", "u_regs.alarm_read_q"]
 reason = "alarm read data and its select, held while the acknowledge is high and taken by pclk only after the synchronized acknowledge"
