@@ -98,9 +98,9 @@ $(ECO_DIR)/views/inputs.sha256: $(ECO_DIR)/final/final.odb FORCE
 		constraints/pcr_top.func.sdc $(ECO_DIR)/final/final.odb $(ECO_DIR)/final/final.spef
 
 $(ECO_DIR)/views/pcr_top.lef: $(ECO_DIR)/views/inputs.sha256
-	$(call run,$(ECO_ENV) CORNER=slow $(call layout,flow/views.tcl,$(ECO_DIR)/views/slow.log),$(ECO_DIR)/views/slow.log)
-	$(call run,$(ECO_ENV) CORNER=typ $(call layout,flow/views.tcl,$(ECO_DIR)/views/typ.log),$(ECO_DIR)/views/typ.log)
-	$(call run,$(ECO_ENV) CORNER=fast $(call layout,flow/views.tcl,$(ECO_DIR)/views/fast.log),$(ECO_DIR)/views/fast.log)
+	$(call run,$(ECO_ENV) VIEWS_TARGET=eco-views CORNER=slow $(call layout,flow/views.tcl,$(ECO_DIR)/views/slow.log),$(ECO_DIR)/views/slow.log)
+	$(call run,$(ECO_ENV) VIEWS_TARGET=eco-views CORNER=typ $(call layout,flow/views.tcl,$(ECO_DIR)/views/typ.log),$(ECO_DIR)/views/typ.log)
+	$(call run,$(ECO_ENV) VIEWS_TARGET=eco-views CORNER=fast $(call layout,flow/views.tcl,$(ECO_DIR)/views/fast.log),$(ECO_DIR)/views/fast.log)
 
 # FROZEN INPUTS
 # Release 1.0 is built by its own rules, which leave what is up to date as it is.

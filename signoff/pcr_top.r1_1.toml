@@ -21,3 +21,13 @@ reason = "alarm read data and its select, held while the acknowledge is high and
 [frozen]
 start = "build/pcr_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# HAND-OFF VIEWS
+# Both change with the ECO: the record bit 43 now has timing arcs, and its pin's antenna figures follow its new wire.
+[[rebuilt]]
+committed = "views/release_1_1/pcr_top.lef"
+built = "build/eco/views/pcr_top.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/pcr_top_*.lib"
+built = "build/eco/views/pcr_top_*.lib"
