@@ -766,7 +766,12 @@ Each reset can be asserted alone, at any time, while the other domains run.
        within 16 pclk cycles of the release
 
 An access cut by ``presetn`` has taken effect whole or not at all, never in
-part and never twice. Software reads the register back to find out.
+part and never twice. Software reads the register back to find out. In release
+1.1 ``presetn`` reaches the core side through a two-flop synchronizer, so the
+core side is reset at the second core edge after ``presetn`` falls, and a write
+that it takes meanwhile is done in one edge. Release 1.0 resets the core side
+as soon as ``presetn`` falls, and a fall within about a gate delay of the edge
+that writes a core register can leave that register part written.
 
 First transfers after each reset:
 
