@@ -31,3 +31,27 @@ built = "build/eco/views/pcr_top.lef"
 [[rebuilt]]
 committed = "views/release_1_1/pcr_top_*.lib"
 built = "build/eco/views/pcr_top_*.lib"
+
+# ECO GOALS
+# The plan adds 626 cells (510 in the new cones, 101 registers, 14 clock leaf buffers and a port buffer) and
+# touches about 1,000 nets (611 new, 243 of release 1.0, and the clock and scan nets of the new registers). The
+# bounds allow the same again for the repairs on the routes and for the nets that the router moves beside them.
+[[goal]]
+figure = "cells_added"
+max = 1250
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 121
