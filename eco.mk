@@ -112,3 +112,19 @@ endif
 ifeq ($(LEVEL),pcr_slice)
 $(wordlist 2,4,$(SLICE_VIEW_FILES)): build/pcr_slice/views/pcr_slice.lef
 endif
+
+# CASES AND MODEL
+# The patched generator writes every case again, and each must equal the committed file: the release 1.0 cases
+# unchanged and the release 1.1 ones (apb_alarm) as committed. Then the patched model's own tests.
+.PHONY: eco-cases
+eco-cases: $(ECO_SRC)/patched.sha256
+	@rm -rf $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)/tests/cases
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+	@count=0; for file in $(ECO_SRC)/tests/cases/*.hex; do \
+		count=$$((count + 1)); \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "FAIL eco-cases: $$(basename $$file) differs"; exit 1; }; \
+	done; \
+	test $$count -gt 0 || { echo "FAIL eco-cases: the generator wrote no case"; exit 1; }; \
+	echo "eco-cases: $$count cases equal the committed ones"
+	python3 -m pytest -q $(ECO_SRC)/model
