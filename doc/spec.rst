@@ -888,6 +888,20 @@ from these corrected sizes.
      - 77,736
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the delay alarm of the interface specification (record bit
+43, ``DELAY_ALARM`` and ``ALARMS``) as an ECO on the routed top. It is
+described, with its reasons, in the document "Release 1.1 ECO: delay alarm".
+In the pipeline the compare joins the record stage (cycle 10), between the
+statistics pipeline's delay register and the record register, so the record
+latency stays 9 and 10 cycles. The threshold register sits in ``pcr_regs`` and
+is read by the compare directly, so a write applies from the record loaded at
+the next core edge. ``presetn`` reaches the bridge's core side through a
+synchronizer in ``pcr_clkctl``. Nothing else in this specification changes.
+
+
 RTL freeze
 ----------
 
@@ -960,7 +974,16 @@ separately from the RTL, and selects a run with ``+test=NAME``.
      - identical packets at the full rate on both taps
    * - apb
      - every register, error responses, limits, snapshot and
-       snapshot-and-clear during traffic
+       snapshot-and-clear during traffic (release 1.0 bench)
+   * - apb_alarm
+     - release 1.1 bench, in place of apb: every step of apb with the 1.1
+       answers at 0x034 and 0x0C0, then ``DELAY_ALARM`` and ``ALARMS``. Delays
+       one below, at and one above several thresholds, the reset value with
+       large delays, eight threshold writes in mid-traffic with records
+       before, during and after each access, ``ALARMS`` against the flagged
+       records, bit 43 held between records, and both registers read after
+       ``presetn`` alone and in the first access after a core reset in
+       mid-traffic
 
 The testbench also asserts that a slice holding work has its gate open. Sign-off
 runs at the ``pcr_slice`` and ``pcr_top`` levels. Beyond the sign-off
