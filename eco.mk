@@ -56,7 +56,7 @@ $(ECO_DIR)/plan/inputs.sha256: $(ECO_DIR)/synth/synth.v $(FROZEN_TOP)/final/fina
 $(ECO_DIR)/plan/plan.tcl: $(ECO_DIR)/plan/inputs.sha256
 	@mkdir -p $(ECO_DIR)/plan/proofs
 	python3 scripts/eco_diff.py --routed $(FROZEN_TOP)/final/final.v --old-synth $(FROZEN_TOP)/synth/synth.v \
-		--synth $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBERTY) --hold scan_en=0 scan_mode=0 \
+		--synth $(ECO_DIR)/synth/synth.v --liberty $(ECO_LIBERTY) \
 		--skip-ports 'scan_out*' --work $(ECO_DIR)/plan/proofs --plan $(ECO_DIR)/plan/plan.json \
 		--report $(ECO_DIR)/plan/report.txt --tcl $@ --frozen $(ECO_DIR)/plan/frozen.toml \
 		> $(ECO_DIR)/plan/plan.log 2>&1 || { tail -n 20 $(ECO_DIR)/plan/plan.log; exit 1; }

@@ -105,7 +105,7 @@ index 9ed14dd..23fc9df 100644
  
  endmodule
 diff --git a/rtl/pcr_regs.sv b/rtl/pcr_regs.sv
-index f04d934..d2c3ead 100644
+index f04d934..76bff08 100644
 --- a/rtl/pcr_regs.sv
 +++ b/rtl/pcr_regs.sv
 @@ -14,6 +14,7 @@ module pcr_regs
@@ -140,30 +140,39 @@ index f04d934..d2c3ead 100644
  
    // Wait after taking a request, so the drop counter synchronizers have run since the gate opened
    localparam logic [2:0] SETTLE_CYCLES = 3'd4;
-@@ -250,6 +254,22 @@ module pcr_regs
+@@ -250,6 +254,31 @@ module pcr_regs
  
    assign counters_settled = &counter_settled;
  
 +  // ALARM COUNTER
-+  // A plain 32-bit counter, so it is settled in every cycle and the read handshake does not wait for it.
-+  // Its event is a record that also counts in RECORDS, and record_q keeps the gate open for it.
++  // Both halves count at the same edge, so the count is whole in every cycle and the read handshake does not wait
++  // for it. alarms_low_full_q always equals the AND of the lower half, loaded from the lower half's next value,
++  // because synthesis otherwise draws that AND out of the lower adder's carry chain and the upper half ripples on
++  // behind it through all 32 bits.
 +  logic        alarm_q;
 +  logic [31:0] alarms_q;
++  logic [15:0] alarms_low_next;
++  logic        alarms_low_full_q;
++
++  assign alarms_low_next = alarms_q[15:0] + 16'(alarm_q);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      alarm_q <= 1'b0;
 +      alarms_q <= '0;
++      alarms_low_full_q <= 1'b0;
 +    end else begin
 +      alarm_q <= evt_alarm;
-+      alarms_q <= alarms_q + 32'(alarm_q);
++      alarms_q[15:0] <= alarms_low_next;
++      alarms_q[31:16] <= alarms_q[31:16] + 16'(alarm_q & alarms_low_full_q);
++      alarms_low_full_q <= &alarms_low_next;
 +    end
 +  end
 +
    // BRIDGE HANDSHAKE
    // This state returns to idle on presetn alone. A command already taken by the stats pipeline still completes there.
    state_t      state_q;
-@@ -325,11 +345,28 @@ module pcr_regs
+@@ -325,11 +354,28 @@ module pcr_regs
    end
  
    assign bridge_ack = ack_q;
@@ -193,7 +202,7 @@ index f04d934..d2c3ead 100644
    logic [BEARER_WORDS-1:0][31:0]      bearer_enable_q;
    logic [BEARER_W-1:0]                cmd_bearer_q;
    logic [1:0]                         cmd_op_q;
-@@ -343,6 +380,7 @@ module pcr_regs
+@@ -343,6 +389,7 @@ module pcr_regs
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        bucket_period_q <= 27'(BUCKET_PERIOD_RESET);
@@ -201,7 +210,7 @@ index f04d934..d2c3ead 100644
        bearer_enable_q <= '0;
        cmd_bearer_q <= '0;
        cmd_op_q <= '0;
-@@ -351,6 +389,9 @@ module pcr_regs
+@@ -351,6 +398,9 @@ module pcr_regs
        if (addr_q == WORD_BUCKET_PERIOD) begin
          bucket_period_q <= wdata_q[26:0];
        end
@@ -211,7 +220,7 @@ index f04d934..d2c3ead 100644
        if (addr_q == WORD_STATS_CMD) begin
          cmd_bearer_q <= wdata_q[8:0];
          cmd_op_q <= wdata_q[13:12];
-@@ -363,6 +404,7 @@ module pcr_regs
+@@ -363,6 +413,7 @@ module pcr_regs
    end
  
    assign bucket_period = bucket_period_q;

@@ -224,6 +224,47 @@ foreach connection $eco_connections {
     link $name $node
   }
 }
+# New registers are drawn to the frozen registers that they join, with three times the weight of a net. The
+# threshold register goes beside the record unit, whose compare reads it in every cycle, and its write from the
+# register block takes the long way instead, where the cycle is nearly free.
+set register_anchors {
+  u_regs.delay_alarm_q* u_record.*
+  u_record.* u_record.*
+  u_regs.alarm_rdata_q* u_regs.rdata_q*
+  u_regs.alarm_read_q* u_regs.rdata_q*
+  u_regs.alarms_q* u_regs.u_count_records.*
+  u_regs.alarm_q* u_regs.record_q*
+  u_clkctl.u_sync_presetn.* u_clkctl.u_reset_sync_apb.*
+}
+proc anchor_of {pattern} {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_status [$inst getName]] && [[$inst getMaster] isSequential]
+        && [string match $pattern [$inst getName]]} {
+      lassign [center $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "no frozen register matches $pattern"
+  }
+  return "@[expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]"
+}
+foreach flop $eco_flops {
+  set name [lindex $flop 0]
+  foreach {pattern anchor} $register_anchors {
+    if {[string match $pattern $name]} {
+      set where [anchor_of $anchor]
+      foreach weight {1 2 3} {
+        link $name $where
+      }
+      break
+    }
+  }
+}
+
 set place [dict create]
 foreach inst $added {
   dict set place [$inst getName] ""

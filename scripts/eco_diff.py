@@ -338,7 +338,7 @@ def write_blif(netlist, outputs, inputs, held, path):
     return leaves
 
 
-def prove_pairs(routed, new, pairs, held, folder, label):
+def prove_pairs(routed, new, pairs, held, folder, label, conflicts=20000):
     """Indexes of the (routed net, new net) pairs that are proved to compute the same."""
     if not pairs:
         return set()
@@ -350,7 +350,7 @@ def prove_pairs(routed, new, pairs, held, folder, label):
     result = f"{folder}/{label}_miter.blif"
     write_blif(routed, list(zip(names, [a for a, _ in pairs])), leaves, held, first)
     write_blif(new, list(zip(names, [b for _, b in pairs])), leaves, held, second)
-    log = subprocess.run(["yosys-abc", "-c", f"miter -m {first} {second}; fraig -C 20000; write_blif {result}"],
+    log = subprocess.run(["yosys-abc", "-c", f"miter -m {first} {second}; fraig -C {conflicts}; write_blif {result}"],
                          capture_output=True, text=True, timeout=3600)
     if log.returncode != 0:
         raise RuntimeError(f"the proof of {label} did not run: {log.stderr[-2000:]}")
@@ -483,6 +483,12 @@ def main():
             candidates.append(endpoint)
     proved = prove_pairs(routed, new, [(endpoint_net(routed, e), endpoint_net(new, e)) for e in candidates],
                          held, args.work, "endpoints")
+    # What the proof over all endpoints leaves open is tried again one endpoint at a time, with more effort.
+    for i, endpoint in enumerate(candidates):
+        if i not in proved:
+            pair = [(endpoint_net(routed, endpoint), endpoint_net(new, endpoint))]
+            if prove_pairs(routed, new, pair, held, args.work, "endpoint", conflicts=1000000):
+                proved.add(i)
     kept = [e for i, e in enumerate(candidates) if i in proved]
     changed.extend((e, "not proved equal") for i, e in enumerate(candidates) if i not in proved)
 

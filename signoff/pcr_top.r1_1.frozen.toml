@@ -1,20 +1,6 @@
 # Written by scripts/eco_diff.py from the ECO plan (make eco-plan).
 [frozen]
 except = [
-  '_18920_',
-  '_18927_',
-  '_18928_',
-  '_18929_',
-  '_18930_',
-  '_18931_',
-  '_18932_',
-  '_19005_',
-  '_19012_',
-  '_19013_',
-  '_19014_',
-  '_19015_',
-  '_19017_',
-  '_19018_',
   '_19019_',
   '_19020_',
   '_19021_',
@@ -25,9 +11,7 @@ except = [
   '_19028_',
   '_19029_',
   '_19030_',
-  '_19031_',
   '_19033_',
-  '_19034_',
   '_19035_',
   '_19036_',
   '_19037_',
@@ -113,6 +97,7 @@ except = [
   '_35991_',
   '_35992_',
   '_36340_',
+  '_36696_',
   '_36697_',
   'fanout13059',
   'pcr_top_5948',
@@ -159,6 +144,7 @@ except = [
   'u_regs.alarm_rdata_q\[8\]$_DFFE_PP0P_',
   'u_regs.alarm_rdata_q\[9\]$_DFFE_PP0P_',
   'u_regs.alarm_read_q$_DFFE_PP0P_',
+  'u_regs.alarms_low_full_q$_DFF_PP0_',
   'u_regs.alarms_q\[0\]$_DFF_PP0_',
   'u_regs.alarms_q\[10\]$_DFF_PP0_',
   'u_regs.alarms_q\[11\]$_DFF_PP0_',
