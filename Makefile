@@ -184,8 +184,9 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256
 	$(call run,CORNER=fast $(call layout,flow/views.tcl,$(BUILD_DIR)/views/fast.log),$(BUILD_DIR)/views/fast.log)
 
 # SIGN-OFF
-# Both levels from synthesis to GDS and their hand-off views, then one whole sign-off run at a time, slice first, then the
-# project's own checks. Every part runs even after a failure, and the summary names what failed.
+# Both levels of release 1.0 from synthesis to GDS and their hand-off views, then the release 1.1 ECO on the routed
+# top, then one whole sign-off run at a time (slice, top, ECO), then the project's own checks on release 1.0 and on
+# the ECO layout. Every part runs even after a failure, and the summary names what failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
@@ -196,11 +197,13 @@ signoff:
 	@: > $(SIGNOFF_DIR)/summary.txt
 	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) views-slice gds-slice gds-top final-top views-top \
 		|| { echo "layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
-	@for level in pcr_slice pcr_top; do \
+	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) eco \
+		|| { echo "eco layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
+	@for level in pcr_slice pcr_top pcr_top_eco; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)" >> $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@for check in $(CHECK_TARGETS); do \
+	@for check in $(CHECK_TARGETS) checks-eco; do \
 		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
 		then echo "$$check: PASS" >> $(SIGNOFF_DIR)/summary.txt; \
 		else echo "$$check: FAIL ($$(grep -E '^(FAIL|NOT RUN)' $(SIGNOFF_DIR)/$$check.log | head -n 1))" >> $(SIGNOFF_DIR)/summary.txt; fi; \

@@ -1,4 +1,24 @@
-CHECK_DIR := build/checks
+# LAYOUT UNDER CHECK
+# Release 1.0 by default. CHECK_RELEASE=1.1 checks its ECO instead: the edited top with the patched RTL and
+# testbench, beside the unchanged slice, in a check folder of its own.
+CHECK_RELEASE ?= 1.0
+ifeq ($(CHECK_RELEASE),1.1)
+CHECK_DIR ?= build/checks_eco
+CHECK_TOP_DIR ?= build/eco
+CHECK_RTL_DIR ?= build/eco/src/rtl
+CHECK_TB_DIR ?= build/eco/src/tb
+SCAN_CHAINS_TOP ?= build/eco/final/scan_chains.txt
+UTILIZATION_GROWTH_TOP ?= build/pcr_top/final/final.def build/eco/final/final.def
+CHECK_ECO_LOG := build/eco/final/eco.log
+CHECK_RELEASE_FLAG := CHECK_RELEASE=1.1
+else ifneq ($(CHECK_RELEASE),1.0)
+$(error CHECK_RELEASE is 1.0 or 1.1, not $(CHECK_RELEASE))
+endif
+CHECK_DIR ?= build/checks
+CHECK_TOP_DIR ?= build/pcr_top
+CHECK_RTL_DIR ?= rtl
+CHECK_TB_DIR ?= tb
+
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
@@ -6,23 +26,26 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
 .PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
-	check-abstract checks manifest
+	check-abstract checks checks-eco manifest
 
 CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-abstract
 
 checks: $(CHECK_TARGETS)
 
+checks-eco:
+	@$(MAKE) --no-print-directory CHECK_RELEASE=1.1 checks
+
 # NETLISTS
 # Each level is checked on its routed netlist where one exists, else on a netlist written from its placed database.
 # The checks read what the flow left in build/ and never start a flow step themselves.
-stage_of = $(if $(wildcard build/$(1)/final/final.v),final,place)
-SLICE_STAGE := $(call stage_of,pcr_slice)
-TOP_STAGE := $(call stage_of,pcr_top)
-netlist_of = $(if $(filter final,$(2)),build/$(1)/final/final.v,$(CHECK_DIR)/$(1)/place.v)
+stage_of = $(if $(wildcard $(1)/final/final.v),final,place)
+SLICE_STAGE := $(call stage_of,build/pcr_slice)
+TOP_STAGE := $(call stage_of,$(CHECK_TOP_DIR))
+netlist_of = $(if $(filter final,$(3)),$(2)/final/final.v,$(CHECK_DIR)/$(1)/place.v)
 
-SLICE_NETLIST ?= $(call netlist_of,pcr_slice,$(SLICE_STAGE))
-TOP_NETLIST ?= $(call netlist_of,pcr_top,$(TOP_STAGE))
+SLICE_NETLIST ?= $(call netlist_of,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
+TOP_NETLIST ?= $(call netlist_of,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
 
 # Fails the named check when a file it reads is missing.
 define need
@@ -30,11 +53,11 @@ define need
 endef
 
 define placed_netlist
-@if [ "$(2)" = place ]; then \
-	test -f build/$(1)/place/place.odb || { echo "FAIL: build/$(1)/place/place.odb is missing"; exit 1; }; \
+@if [ "$(3)" = place ]; then \
+	test -f $(2)/place/place.odb || { echo "FAIL: $(2)/place/place.odb is missing"; exit 1; }; \
 	mkdir -p $(CHECK_DIR)/$(1); \
-	if [ ! -f $(CHECK_DIR)/$(1)/place.v ] || [ build/$(1)/place/place.odb -nt $(CHECK_DIR)/$(1)/place.v ]; then \
-		LEVEL=$(1) BUILD_DIR=build/$(1) CHECK_DB=build/$(1)/place/place.odb CHECK_NETLIST=$(CHECK_DIR)/$(1)/place.v \
+	if [ ! -f $(CHECK_DIR)/$(1)/place.v ] || [ $(2)/place/place.odb -nt $(CHECK_DIR)/$(1)/place.v ]; then \
+		LEVEL=$(1) BUILD_DIR=$(2) CHECK_DB=$(2)/place/place.odb CHECK_NETLIST=$(CHECK_DIR)/$(1)/place.v \
 		$(call check_layout,flow/write_netlist.tcl,$(CHECK_DIR)/$(1)/place_netlist.log) \
 		|| { tail -n 20 $(CHECK_DIR)/$(1)/place_netlist.log; echo "FAIL: no netlist of $(1)"; exit 1; }; \
 	fi; \
@@ -42,19 +65,19 @@ fi
 endef
 
 define netlists
-$(call placed_netlist,pcr_slice,$(SLICE_STAGE))
-$(call placed_netlist,pcr_top,$(TOP_STAGE))
+$(call placed_netlist,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
+$(call placed_netlist,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
 $(call need,$(1),$(SLICE_NETLIST) $(TOP_NETLIST))
 endef
 
 # SCAN SHIFT
 # A chain record other than the flow's (SCAN_CHAINS_SLICE, SCAN_CHAINS_TOP) is judged against the same netlist.
 SCAN_CHAINS_SLICE ?= build/pcr_slice/place/scan_chains.txt
-SCAN_CHAINS_TOP ?= build/pcr_top/place/scan_chains.txt
+SCAN_CHAINS_TOP ?= $(CHECK_TOP_DIR)/place/scan_chains.txt
 
 define scan_level
 @mkdir -p $(CHECK_DIR)/scan_$(1)
-@printf '%s\n' $(KIT_MODEL_FILES) $(3) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan_$(1)/files.f
+@printf '%s\n' $(KIT_MODEL_FILES) $(3) $(CHECK_TB_DIR)/scan_shift_tb.sv > $(CHECK_DIR)/scan_$(1)/files.f
 python3 scripts/check_scan.py prepare --level $(1) --chains $(2) --slice-chains $(SCAN_CHAINS_SLICE) \
 	--dir $(CHECK_DIR)/scan_$(1)
 @rm -f $(CHECK_DIR)/scan_$(1)/scan_out.txt
@@ -77,11 +100,12 @@ check-scan:
 
 # UNKNOWN OUTPUTS AFTER RESET
 # The RTL and the top's netlist, with each slice simulated from its own netlist.
-XPROP_RTL ?= rtl/pcr_pkg.sv $(filter-out rtl/pcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XPROP_RTL ?= $(CHECK_RTL_DIR)/pcr_pkg.sv \
+	$(filter-out $(CHECK_RTL_DIR)/pcr_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
 
 define xprop_run
 @mkdir -p $(CHECK_DIR)/xprop_$(1)
-@printf '%s\n' $(KIT_MODEL_FILES) $(2) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop_$(1)/files.f
+@printf '%s\n' $(KIT_MODEL_FILES) $(2) $(CHECK_TB_DIR)/reset_xprop_tb.sv > $(CHECK_DIR)/xprop_$(1)/files.f
 $(call $(3),reset_xprop_tb,$(CHECK_DIR)/xprop_$(1)/files.f,$(4),$(CHECK_DIR)/xprop_$(1)/sim.log) \
 	|| { grep "^reset_xprop_tb:" $(CHECK_DIR)/xprop_$(1)/sim.log; tail -n 5 $(CHECK_DIR)/xprop_$(1)/sim.log; \
 	echo "FAIL check-xprop: $(1)"; exit 1; }
@@ -101,19 +125,19 @@ CLOCK_FAULT ?=
 
 define clocks_level
 @mkdir -p $(CHECK_DIR)/clocks
-$(call need,check-clocks,build/$(1)/$(2)/$(2).odb)
-@LEVEL=$(1) BUILD_DIR=build/$(1) FUNC_SDC=constraints/$(1).func.sdc CHECK_STAGE=$(2) \
-	CHECK_DB=build/$(1)/$(2)/$(2).odb CHECK_REPORT=$(CHECK_DIR)/clocks/$(1).rpt CHECK_FAULT=$(CLOCK_FAULT) \
+$(call need,check-clocks,$(2)/$(3)/$(3).odb)
+@LEVEL=$(1) BUILD_DIR=$(2) FUNC_SDC=constraints/$(1).func.sdc CHECK_STAGE=$(3) \
+	CHECK_DB=$(2)/$(3)/$(3).odb CHECK_REPORT=$(CHECK_DIR)/clocks/$(1).rpt CHECK_FAULT=$(CLOCK_FAULT) \
 	$(call check_layout,flow/check_clocks.tcl,$(CHECK_DIR)/clocks/$(1).log); \
 	status=$$?; \
 	test -s $(CHECK_DIR)/clocks/$(1).rpt && cat $(CHECK_DIR)/clocks/$(1).rpt || tail -n 20 $(CHECK_DIR)/clocks/$(1).log; \
-	test $$status -eq 0 || { echo "FAIL check-clocks: $(1) ($(2)), see $(CHECK_DIR)/clocks/$(1).rpt"; exit 1; }
+	test $$status -eq 0 || { echo "FAIL check-clocks: $(1) ($(3)), see $(CHECK_DIR)/clocks/$(1).rpt"; exit 1; }
 endef
 
 check-clocks:
 	@rm -f $(CHECK_DIR)/clocks/*.rpt
-	$(call clocks_level,pcr_slice,$(SLICE_STAGE))
-	$(call clocks_level,pcr_top,$(TOP_STAGE))
+	$(call clocks_level,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
+	$(call clocks_level,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
 	@if [ "$(TOP_STAGE)" != final ]; then \
 		echo "OPEN check-clocks: structure passes at both levels; top insertion and skew not measured until the top is routed"; \
 		exit 1; \
@@ -128,6 +152,11 @@ UTILIZATION_DEF_TOP ?= build/pcr_top/floorplan/floorplan.def
 UTILIZATION_FLOORPLAN_SLICE ?= build/pcr_slice/floorplan/floorplan.settings
 UTILIZATION_FLOORPLAN_TOP ?= build/pcr_top/floorplan/floorplan.settings
 
+# The ECO keeps the floorplan of release 1.0, so the starting figure that is judged is that floorplan's. The
+# standard cells that the ECO adds to the routed top, less those it removes, are reported beside it, repair
+# buffers included, since the routed layout does not tell them apart from the change.
+UTILIZATION_GROWTH_TOP ?=
+
 check-utilization:
 	@status=0; \
 	python3 scripts/check_utilization.py pcr_slice --def $(UTILIZATION_DEF_SLICE) \
@@ -135,7 +164,8 @@ check-utilization:
 		$(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --memories RM_IHPSG13_1P_512x64_c2_bm_bist || status=1; \
 	python3 scripts/check_utilization.py pcr_top --def $(UTILIZATION_DEF_TOP) \
 		--floorplan $(UTILIZATION_FLOORPLAN_TOP) --lef $(PLATFORM_LEF) \
-		$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --memories RM_IHPSG13_2P_512x32_c2_bm_bist || status=1; \
+		$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --memories RM_IHPSG13_2P_512x32_c2_bm_bist \
+		$(if $(UTILIZATION_GROWTH_TOP),--growth $(UTILIZATION_GROWTH_TOP)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-utilization: a level is over its starting utilization"; exit 1; fi; \
 	echo "PASS check-utilization: both levels within their starting utilization"
 
@@ -145,11 +175,11 @@ check-utilization:
 # The netlists and parasitics are copied first, so that a layout rebuilt meanwhile cannot mix into the figure.
 POWER_DIR := $(CHECK_DIR)/power
 SLICE_SPEF ?= build/pcr_slice/final/final.spef
-TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),build/pcr_top/final/final.spef)
+TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),$(CHECK_TOP_DIR)/final/final.spef)
 POWER_ESTIMATE := $(if $(TOP_SPEF),,placed top netlist without parasitics)
 
 define power_window
-LEVEL=pcr_top BUILD_DIR=build/pcr_top CORNER=typ FUNC_SDC=constraints/pcr_top.func.sdc \
+LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CORNER=typ FUNC_SDC=constraints/pcr_top.func.sdc \
 	CHECK_REPORT=$(POWER_DIR)/$(1).rpt CHECK_SLICE_NETLIST=$(POWER_DIR)/pcr_slice.v \
 	CHECK_TOP_NETLIST=$(POWER_DIR)/pcr_top.v CHECK_TOP_SPEF=$(if $(TOP_SPEF),$(POWER_DIR)/pcr_top.spef) \
 	CHECK_SLICE_SPEF=$(POWER_DIR)/pcr_slice.spef CHECK_VCD=$(POWER_DIR)/workload.vcd \
@@ -168,7 +198,8 @@ check-power:
 	cp $(TOP_NETLIST) $(POWER_DIR)/pcr_top.v
 	cp $(SLICE_SPEF) $(POWER_DIR)/pcr_slice.spef
 	$(if $(TOP_SPEF),cp $(TOP_SPEF) $(POWER_DIR)/pcr_top.spef)
-	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v tb/pcr_bank_fault.sv tb/pcr_tb.sv > $(POWER_DIR)/files.f
+	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v \
+		$(CHECK_TB_DIR)/pcr_bank_fault.sv $(CHECK_TB_DIR)/pcr_tb.sv > $(POWER_DIR)/files.f
 	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/sim.log) \
 		|| { grep -v warning $(POWER_DIR)/sim.log | tail -n 20; echo "FAIL check-power: the workload run failed"; exit 1; }
 	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "FAIL check-power: the workload run did not pass"; exit 1; }
@@ -189,15 +220,15 @@ check-power:
 # SRAMs inside the slices are timed flat, the top and all four slice copies in one session.
 POWER_VERDICT ?= $(POWER_DIR)/verdict.txt
 TRUNK_DIR := $(CHECK_DIR)/trunk
-TRUNK_INPUTS := build/pcr_top/final/final.odb build/pcr_top/final/final.spef build/pcr_top/final/final.v \
+TRUNK_INPUTS := $(CHECK_TOP_DIR)/final/final.odb $(CHECK_TOP_DIR)/final/final.spef $(CHECK_TOP_DIR)/final/final.v \
 	build/pcr_slice/final/final.v build/pcr_slice/final/final.spef \
 	$(foreach corner,slow fast,build/pcr_slice/views/pcr_slice_$(corner).lib build/pcr_slice/views/pcr_slice_$(corner).clock)
 TRUNK_SECTIONS := CORNER.slow CORNER.fast LIMITS SRAM.CLOCK.PINS ENABLE.TIMING POWER
 
 define trunk_session
-LEVEL=pcr_top BUILD_DIR=build/pcr_top FUNC_SDC=constraints/pcr_top.func.sdc CHECK_REPORT=$(TRUNK_DIR)/$(2).txt \
+LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) FUNC_SDC=constraints/pcr_top.func.sdc CHECK_REPORT=$(TRUNK_DIR)/$(2).txt \
 	CHECK_FLAT=$(TRUNK_DIR)/flat.txt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
-	CHECK_TOP_NETLIST=build/pcr_top/final/final.v CHECK_TOP_SPEF=build/pcr_top/final/final.spef \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final/final.v CHECK_TOP_SPEF=$(CHECK_TOP_DIR)/final/final.spef \
 	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
 	$(call check_layout,$(1),$(TRUNK_DIR)/$(2).log) \
 	|| { tail -n 20 $(TRUNK_DIR)/$(2).log; echo "FAIL trunk-report: $(1) did not finish"; exit 1; }
@@ -205,8 +236,8 @@ endef
 
 # The power figure counts as this layout's only when check-power read the same netlists and parasitics.
 define power_source
-if cmp -s $(POWER_DIR)/pcr_top.spef build/pcr_top/final/final.spef && cmp -s $(POWER_DIR)/pcr_slice.spef \
-	build/pcr_slice/final/final.spef && cmp -s $(POWER_DIR)/pcr_top.v build/pcr_top/final/final.v; \
+if cmp -s $(POWER_DIR)/pcr_top.spef $(CHECK_TOP_DIR)/final/final.spef && cmp -s $(POWER_DIR)/pcr_slice.spef \
+	build/pcr_slice/final/final.spef && cmp -s $(POWER_DIR)/pcr_top.v $(CHECK_TOP_DIR)/final/final.v; \
 then echo "the same netlists and parasitics"; else echo "other netlists or parasitics than this layout"; fi
 endef
 
@@ -217,8 +248,8 @@ trunk-report:
 	@$(call trunk_session,flow/trunk_flat.tcl,flat)
 	@$(call trunk_session,flow/trunk_report.tcl,trunk)
 	@{ echo "Trunk report of the routed top at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- \
-		|| echo ' with uncommitted changes'), written by make trunk-report."; \
-	echo "Layout build/pcr_top/final/final.odb, sha256 $$(sha256sum build/pcr_top/final/final.odb | cut -c 1-16)."; \
+		|| echo ' with uncommitted changes'), written by $(strip make trunk-report $(CHECK_RELEASE_FLAG))."; \
+	echo "Layout $(CHECK_TOP_DIR)/final/final.odb, sha256 $$(sha256sum $(CHECK_TOP_DIR)/final/final.odb | cut -c 1-16)."; \
 	echo; cat $(TRUNK_DIR)/trunk.txt; \
 	echo "POWER"; echo "  check-power on $$($(power_source))"; sed 's/^/  /' $(POWER_VERDICT); } \
 		> $(TRUNK_DIR)/report.txt
@@ -237,9 +268,9 @@ FLAT_DIR := $(CHECK_DIR)/flat_timing
 FLAT_SDC_DIR ?= constraints
 
 define flat_mode
-LEVEL=pcr_top BUILD_DIR=build/pcr_top CHECK_MODE=$(1) CHECK_SDC=$(FLAT_SDC_DIR)/pcr_top.$(1).sdc \
+LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CHECK_MODE=$(1) CHECK_SDC=$(FLAT_SDC_DIR)/pcr_top.$(1).sdc \
 	CHECK_REPORT=$(FLAT_DIR)/$(1).rpt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
-	CHECK_TOP_NETLIST=build/pcr_top/final/final.v CHECK_TOP_SPEF=build/pcr_top/final/final.spef \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final/final.v CHECK_TOP_SPEF=$(CHECK_TOP_DIR)/final/final.spef \
 	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
 	$(call check_layout,flow/check_flat_timing.tcl,$(FLAT_DIR)/$(1).log) \
 	|| { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL check-flat-timing: the $(1) mode did not run"; exit 1; }
@@ -250,7 +281,7 @@ check-flat-timing:
 		echo "NOT RUN check-flat-timing: it needs both levels routed (slice $(SLICE_STAGE), top $(TOP_STAGE))"; \
 		exit 1; \
 	fi
-	$(call need,check-flat-timing,build/pcr_top/final/final.spef build/pcr_slice/final/final.spef)
+	$(call need,check-flat-timing,$(CHECK_TOP_DIR)/final/final.spef build/pcr_slice/final/final.spef)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.rpt
 	$(call flat_mode,func)
@@ -267,17 +298,19 @@ check-flat-timing:
 # routing layers, supply straps on TopMetal1 for the top's grid, and the top's stage logs.
 # The slice leaves scan_mode unread, so the router finds no gate behind that pin and warns about it.
 ABSTRACT_LEF ?= build/pcr_slice/views/pcr_slice.lef
+# The ECO edits the routed top of release 1.0, so its own log is read after that release's stage logs.
 ABSTRACT_LOGS := $(foreach stage,floorplan place cts route,build/pcr_top/$(stage)/$(stage).log) \
-	build/pcr_top/final/finish.log
+	build/pcr_top/final/finish.log $(CHECK_ECO_LOG)
 
 check-abstract: SHELL := /bin/bash
 check-abstract:
-	$(call need,check-abstract,$(ABSTRACT_LEF) build/pcr_slice/views/pcr_slice.v build/pcr_top/final/final.def \
+	$(call need,check-abstract,$(ABSTRACT_LEF) build/pcr_slice/views/pcr_slice.v $(CHECK_TOP_DIR)/final/final.def \
 		$(ABSTRACT_LOGS))
 	@mkdir -p $(CHECK_DIR)/abstract
 	@python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --macro pcr_slice --netlist build/pcr_slice/views/pcr_slice.v \
-		--top-def build/pcr_top/final/final.def --pin-edge south --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 \
-		--supply-layers TopMetal1 --log $(ABSTRACT_LOGS) --allow-warning 'pcr_slice/scan_mode' \
+		--top-def $(CHECK_TOP_DIR)/final/final.def --pin-edge south \
+		--obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
+		--log $(ABSTRACT_LOGS) --allow-warning 'pcr_slice/scan_mode' \
 		| tee $(CHECK_DIR)/abstract/verdict.txt; exit $${PIPESTATUS[0]}
 
 # RELEASE MANIFEST
