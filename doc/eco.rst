@@ -26,8 +26,7 @@ the patch to a copy in ``build/eco/src``.
      - ``delay_alarm_q`` (32 bits, reset all ones), written through the
        existing handshake at word 13 (0x034). ``alarm_q`` registers the alarm
        event from the record unit, as the other event inputs are registered,
-       and ``alarms_q`` is a plain 32-bit counter of those events (word 48,
-       0x0C0). A read of either word loads ``alarm_rdata_q`` and
+       and ``alarms_q`` counts those events (word 48, 0x0C0). A read of either word loads ``alarm_rdata_q`` and
        ``alarm_read_q`` in the cycle in which the other words load
        ``rdata_q``, and the bridge's read data takes ``alarm_rdata_q`` when
        ``alarm_read_q`` is set
@@ -66,9 +65,14 @@ the spine from ``u_regs`` to ``u_record`` in that cycle, which the layout
 stage buffers.
 
 Counter settle. The event counters of release 1.0 carry between two 16-bit
-halves in a second cycle, and a read waits for ``counters_settled``. The alarm
-counter adds in one cycle instead, so it is settled at every edge, and the
-read's wait and the gate's busy term keep their release 1.0 logic. An alarm
+halves in a second cycle, and a read waits for ``counters_settled``. Both halves
+of the alarm counter count at the same edge instead, so it is whole at every
+edge, and the read's wait and the gate's busy term keep their release 1.0 logic.
+The upper half counts when the lower half is all ones, which a register
+(``alarms_low_full_q``) holds from the lower half's next value. As a plain
+32-bit add, or with that AND formed beside the lower adder, synthesis built one
+carry chain through all 32 bits, and the routed counter missed setup by up to
+0.57 ns at the slow corner. An alarm
 event comes with a record event in the same cycle, so the statistics gate
 passes the two edges that register and count it exactly as it does for the
 record count. Its registered enable follows ``rec_tvalid`` (the record unit's
@@ -102,7 +106,11 @@ release 1.0, and writes its own database, DEF, netlist, SPEF and GDS under
    exceptions of sign-off.
 3. The layout stage takes out the fill, removes the dead cells, adds the new
    cells at the mean place of what they connect to and legalizes them with
-   every release 1.0 cell locked. Each new register joins a leaf of its own
+   every release 1.0 cell locked. New registers are also drawn to the release
+   1.0 registers that they join: the threshold register to the record unit,
+   whose compare reads it in every cycle, the alarm read registers to
+   ``rdata_q``, the counter to the record counter and the ``presetn``
+   synchronizer to the bridge's reset synchronizer. Each new register joins a leaf of its own
    regional gate's tree where one within 40 um has a free load. The leaves
    near the new registers are full (8 loads, the kit's fanout limit), so the
    registers hang eight at a time on new leaf buffers, of the same cell as
