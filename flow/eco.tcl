@@ -392,7 +392,8 @@ step connected
 # CLOCKS
 # A new register joins a leaf of the tree of its own regional gate, the nearest one with a free load. Where no
 # such leaf is near, registers are taken eight at a time onto a new leaf buffer, of the same cell as the leaves
-# beside it, hung on the nearest net of the level above that has a free load.
+# beside it, hung on the nearest net of the level above that has a free load. A new leaf takes only registers
+# near its first one, so that its wire stays as short as the leaves around it.
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -411,6 +412,7 @@ proc driver_inst {net} {
   return ""
 }
 set leaf_reach 40.0                   ;# microns from a register to a leaf it may join
+set leaf_span 80.0                    ;# microns from the first register of a new leaf to the others
 set branches [core_branches]
 set clock_groups [dict create]
 foreach flop $eco_flops {
@@ -461,8 +463,15 @@ dict for {gate names} $clock_groups {
     set order [lsort -command [list apply {{here a b} {
       expr {[distance [center $a] $here] - [distance [center $b] $here]}
     }} [center $first]] $waiting]
-    set group [lrange $order 0 [expr {$leaf_fanout - 1}]]
-    set waiting [lrange $order $leaf_fanout end]
+    set group {}
+    set waiting {}
+    foreach inst $order {
+      if {[llength $group] < $leaf_fanout && [distance [center $inst] [center $first]] <= [dbu $leaf_span]} {
+        lappend group $inst
+      } else {
+        lappend waiting $inst
+      }
+    }
     set xs [lmap inst $group {lindex [center $inst] 0}]
     set ys [lmap inst $group {lindex [center $inst] 1}]
     set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
