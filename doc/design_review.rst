@@ -9,8 +9,9 @@ and the design's own hazards, with every budget computed again from the kit's
 views. A finding was kept only when a failing case showed it. The first pass
 gave DR-1 to DR-12, and a second pass over the fixed plan gave R2-1 to R2-6.
 Every finding led to a fix in the plan, and the fixes are written into the
-specification and the interface specification. No later change altered the
-architecture, so no further pass was made.
+specification and the interface specification. The release 1.1 change (the
+delay alarm, made as an ECO on the routed top) was reviewed in the same way
+before the ECO was written, and gave ECO-1 to ECO-4.
 
 The last column names the testbench run (``+test=NAME`` of the top-level
 testbench) or the physical run or check that covers the finding, and its
@@ -208,3 +209,79 @@ Second pass
        512-cycle clear with updates held until it ends. A single-bearer clear
        keeps the shift
      - saturation. Passes at 2a646a6 in the sign-off bench and gate-level simulation checks of both levels (run r04)
+
+
+Release 1.1 ECO
+---------------
+
+The review took the requirements, the specification, the ECO plan and the
+RTL change, and worked through the write's path from the handshake to the
+compare, the threshold's crossing of the die, the compare's place in the
+record stage, resets, the counter's settle against a read, scan and the
+statistics gate. It read the routed release 1.0 layout for the clock tree and
+wire lengths, and ran a unit simulation of the patched register and record
+units with the unchanged clock control. These areas gave no fault: a write
+reaches every record from the next core edge on at any pclk phase, the record
+latency stays 9 and 10 cycles, both registers read their reset values after a
+core reset and keep their values over ``presetn``, the counter and the record
+count read alike, the gate loses no edge of an alarm event or a write, and the
+new flops belong in a core chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - ECO-1 The new registers find no free clock leaf
+     - 346 of the statistics gate's 350 leaves drive 8 loads, the kit's fanout
+       limit. That leaves 19 free loads against 66 new registers, and only one
+       on a register leaf, 2 mm from the register block
+     - serious
+     - New registers join a free leaf within 40 um where there is one, else
+       they hang eight at a time on new leaf buffers (``eco_clock_*``) of the
+       neighbours' cell under the nearest upper net with a free load. The
+       added buffers and sinks are ``[frozen]`` exceptions
+     - Sign-off on the ECO layout: ``frozen`` (clock tree, with 19 leaf
+       buffers and 102 sinks listed), ``clocks`` and ``electrical`` pass
+       (run r06). The first grouping put eight registers on one leaf over
+       900 um and failed ``clocks`` with a 213 ps slew, so a new leaf now takes
+       registers within 80 um of its first one
+   * - ECO-2 Record bit 43 has no port buffer
+     - In release 1.0 a tie cell drives ``rec_tdata[43]``. The synthesized
+       change drives the pin from ``alarm_q`` with no buffer, and every other
+       record output has one
+     - minor
+     - The layout stage puts a ``sg13g2_buf_1`` in front of each output port
+       that the change drives, and the ECO's configuration no longer lists bit
+       43 as a constant output
+     - Sign-off ``electrical`` (a buffer at every digital port) and
+       ``structure`` pass on the ECO layout (run r06)
+   * - ECO-3 The threshold's long nets are never repaired
+     - 32 nets of 2.3 to 2.8 mm from ``u_regs`` to ``u_record`` load a flop
+       with 0.40 to 0.55 pF against its 0.3 pF limit. Setup still passes, so
+       setup repair leaves them alone, and the plan had no slew or load repair
+     - minor
+     - The layout stage repairs slew and load at global route and again on
+       the extracted routes, before setup and hold
+     - Sign-off ``electrical`` passes on the ECO layout; before the repair on
+       extracted routes one threshold net read 0.31 pF against 0.30 (run r06)
+   * - ECO-4 ``presetn`` alone can leave a register part written
+     - The core side of the bridge is reset asynchronously, so the write strobe
+       can fall just before the edge that writes ``DELAY_ALARM`` and some bits
+       keep the old value (all ones and a write of 0x000186A0 give
+       0xFFFF86A0). Release 1.0 has the same race for ``BUCKET_PERIOD``
+     - minor
+     - ``presetn`` reaches the reset of the bridge's core side through a
+       two-flop synchronizer, bypassed in scan mode, so that reset starts
+       just after a core edge and the path from it to every register write
+       enable is timed. Release 1.0 keeps the race
+     - Sign-off ``slack`` and ``crossings`` pass on the ECO layout, with the
+       synchronizer inside the ``presetn`` reset crossing; the apb_alarm run
+       (``presetn`` alone between alarm accesses) and reset_pclk pass in the ECO's
+       bench and gate-level simulation (run r06). No simulation reaches the
+       race itself, since the benches have no cell delays
+

@@ -6,8 +6,10 @@ Azores-PCR integration notes
 has 448 signal pins, and takes ``VDD`` and ``VSS`` on horizontal TopMetal2
 straps across the whole block. Its own signals are routed on Metal2 to
 TopMetal1, and its abstract obstructs every layer from Metal1 to TopMetal2 over
-the whole outline, so no chip-level signal crosses it. The block is not signed
-off yet, and the open items are listed at the end.
+the whole outline, so no chip-level signal crosses it. Release 1.1 is the
+block to integrate. It is release 1.0 with the delay alarm added by an ECO on
+the routed top, and has the same outline, pins, pin order, supplies, clocks and
+slices. Both releases are signed off, and the open items are listed at the end.
 
 Pins
 ----
@@ -524,8 +526,35 @@ command's ``rebuilt`` check requires the two to agree.
      - latency at every regional gate, slice clock port and SRAM clock pin,
        the enables' timing and the power figure of the routed top
    * - ``make manifest``
-     - path, size and SHA-256 of every hand-off file in
+     - path, size and SHA-256 of every hand-off file of both releases in
        ``build/release/manifest.txt``, failing when one is missing
+   * - ``make eco``
+     - the release 1.1 ECO on the routed top of release 1.0: patched copy of
+       the sources, synthesis, comparison, layout stage, GDS and views under
+       ``build/eco``
+   * - ``make checks-eco``
+     - every check of ``make checks`` on the release 1.1 layout, into
+       ``build/checks_eco``
+
+Release 1.1
+-----------
+
+For chip integration release 1.1 differs from release 1.0 in these points:
+
+- Record bit 43 is the alarm flag and switches, and it has timing arcs from
+  the core clock like bits 0 to 42. The registers ``DELAY_ALARM`` (0x034) and
+  ``ALARMS`` (0x0C0) answer without ``apb_pslverr``.
+- ``presetn`` resets the bridge's core side two core edges after it falls.
+- The views of the release 1.1 top are ``views/release_1_1/pcr_top.lef`` and
+  ``views/release_1_1/pcr_top_{slow,typ,fast}.lib`` (``make eco-views``).
+  The LEF differs from release 1.0's only in the antenna figures of
+  ``rec_tdata[43]``. The layout, netlist and parasitics are
+  ``build/eco/final/final.gds`` and ``build/eco/views/``, and the constraints
+  are those of release 1.0.
+- Clock latencies at the regional gates are unchanged, and at the slice clock
+  ports they move by at most 0.003 ns. The statistics branch has 100 more
+  sinks on new leaves, and its latest sink arrives 0.13 ns later at slow
+  (run r06).
 
 Open and waived items
 ---------------------

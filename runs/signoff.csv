@@ -36,3 +36,22 @@ pcr_top,setup_slack_ns,0.533883
 pcr_top,synth_cells,26053
 pcr_top,timed_endpoints,34986
 pcr_top,wire_length_um,3.59012e+06
+pcr_top_eco,bench_header_interval_cycles,8
+pcr_top_eco,bench_idle_end_ns,189326
+pcr_top_eco,bench_idle_start_ns,129595
+pcr_top_eco,bench_load_end_ns,50850
+pcr_top_eco,bench_load_start_ns,17268
+pcr_top_eco,bench_record_latency_cycles,10
+pcr_top_eco,cell_area_um2,834230
+pcr_top_eco,core_area_um2,1.89799e+06
+pcr_top_eco,die_area_um2,9.18776e+06
+pcr_top_eco,excepted_endpoints,1968
+pcr_top_eco,exceptions,50
+pcr_top_eco,hold_slack_ns,0.056919
+pcr_top_eco,max_delays_ns,19.732
+pcr_top_eco,period_ns,8.333
+pcr_top_eco,power_mw,93.6798
+pcr_top_eco,setup_slack_ns,0.348068
+pcr_top_eco,synth_cells,26531
+pcr_top_eco,timed_endpoints,35498
+pcr_top_eco,wire_length_um,3.82367e+06
