@@ -807,6 +807,24 @@ foreach inst [$block getInsts] {
     incr new_cells
   }
 }
+# The cells that the stage added, with their cells, and the nets that it routed again, for the run record.
+set out [open $dir/eco_changes.txt w]
+puts $out "# cells added by the layout stage (cone cells, registers, port and clock buffers, repair buffers)"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+    puts $out "added [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+puts $out "# cells removed"
+foreach name $eco_removed {
+  puts $out "removed $name"
+}
+puts $out "# nets routed again"
+foreach name [lsort [dict keys $rerouted]] {
+  puts $out "rerouted $name"
+}
+close $out
+
 set out [open $dir/eco.summary w]
 puts $out "cells_removed [llength $eco_removed]"
 puts $out "cells_added $new_cells"

@@ -141,3 +141,14 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4621.0 x 1988.3
      - 40,503
+   * - :doc:`r06_eco`
+     - 6a7452e
+     - pcr_top_eco
+     - release 1.1 ECO to GDS, whole sign-off with --record (PASS)
+     - +0.348
+     - 0
+     - +0.057
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - 41,252

@@ -626,6 +626,10 @@ def main():
         out.write(f"\nnew cells in the cones: {len(cells)}\n")
         for master in sorted(masters):
             out.write(f"  {masters[master]:5d} {master}\n")
+        for cell in cells:
+            inputs = " ".join(f"{pin}={source[1] if source[0] != 'old' else source[1][0]}"
+                              for pin, source in cell["pins"].items())
+            out.write(f"  {cell['name']} {cell['master']} from {cell['source']}: {inputs}\n")
         out.write(f"\nnets of the new cones taken from the routed design: {len(reused)}\n")
         for net, matches in sorted(reused.items()):
             out.write(f"  {net} = {matches[0]}" + (f" (or {len(matches) - 1} more)" if len(matches) > 1 else "") + "\n")
