@@ -552,8 +552,8 @@ For chip integration release 1.1 differs from release 1.0 in these points:
   ``build/eco/final/final.gds`` and ``build/eco/views/``, and the constraints
   are those of release 1.0.
 - Clock latencies at the regional gates are unchanged, and at the slice clock
-  ports they move by at most 0.003 ns. The statistics branch has 100 more
-  sinks on new leaves, and its latest sink arrives 0.13 ns later at slow
+  ports they move by at most 0.004 ns. The statistics branch has 100 more
+  sinks on new leaves, and its latest sink arrives 0.083 ns later at slow
   (run r06).
 
 Open and waived items

@@ -112,7 +112,7 @@ Timing before and after
      - 0.124%
    * - core insertion and skew (check-clocks, derates)
      - 4.407 ns, 0.599 ns
-     - 4.435 ns, 0.599 ns
+     - 4.407 ns, 0.574 ns
    * - idle over full power
      - 4.4%
      - 4.4%
@@ -125,9 +125,10 @@ on the ungated branch.
 
 The trunk report of the ECO layout (``make checks-eco``) gives the same
 latency at every regional gate as release 1.0, and the slice clock ports
-within 0.003 ns. The statistics branch has 100 more sinks, its latest arrives
-0.13 ns later at slow (4.210 ns against 4.081), and the register target moves
-from 4.064 to 4.090 ns.
+within 0.004 ns. The statistics branch has 100 more sinks, its latest arrives
+0.083 ns later at slow (4.164 ns against 4.081), and the register target moves
+from 4.064 to 4.088 ns. Against that target the clock pins of banks 0 and 1 of
+``u_slice_0`` are 0.166 ns late (release 1.0: 0.19 ns).
 
 What was checked
 ----------------
@@ -147,8 +148,8 @@ survivors as release 1.0), DRC without the extra rules and LVS (peak memory
 of a run of both alone at two threads: 4 GB). ``make checks-eco`` passed
 every own check on the ECO layout: scan through all 13 chains of the top
 (20,858 flops), four-state reset, clocks, utilization (the unchanged floorplan
-at 51.70%, 52.29% with the ECO's cells), power, flat timing, the trunk report
-and the abstract.
+at 51.70%, 52.31% with the ECO's cells), power (idle over full 4.4%, 3.014 mW
+against 68.510 mW), flat timing, the trunk report and the abstract.
 
 The new bench checks were run on the release 1.0 RTL and failed there, where
 they should. The release 1.0 RTL cannot set bit 43 and answers 0x0C0 with
