@@ -128,3 +128,9 @@ eco-cases: $(ECO_SRC)/patched.sha256
 	test $$count -gt 0 || { echo "FAIL eco-cases: the generator wrote no case"; exit 1; }; \
 	echo "eco-cases: $$count cases equal the committed ones"
 	python3 -m pytest -q $(ECO_SRC)/model
+
+# PICTURE
+$(ECO_DIR)/final/final.png: $(ECO_DIR)/final/final.def flow/route_image.tcl
+	$(call run,$(ECO_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ $(call picture,flow/route_image.tcl,$(ECO_DIR)/final/image.log),$(ECO_DIR)/final/image.log)
+
+eco: $(ECO_DIR)/final/final.png

@@ -152,3 +152,14 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4621.0 x 1988.3
      - 41,252
+   * - :doc:`r07_release_1_1`
+     - cd7d7a2
+     - pcr_top_eco
+     - release 1.1 from a fresh clone, release sign-off of all three configurations (PASS)
+     - +0.348
+     - 0
+     - +0.057
+     - 0
+     - 0 (without extra rules)
+     - 4621.0 x 1988.3
+     - 41,252

@@ -1,0 +1,87 @@
+Release 1.1
+===========
+
+Release 1.1 is commit cd7d7a2 (tag ``release-1.1``). It was built and signed
+off from a fresh clone of that commit with an empty build folder, with the
+sign-off command's release bars::
+
+  make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release
+
+The run rebuilt the slice and the top of release 1.0 from their sources, then
+the release 1.1 ECO on that routed top, and took 42 minutes 22 seconds on 6
+cores, while the full DRC deck ran beside it on one core. Its summary::
+
+  pcr_slice: SIGNOFF PASS pcr_slice: 31 passed; not applicable: frozen, levels, faults
+  pcr_top: SIGNOFF PASS pcr_top: 32 passed; not applicable: frozen, faults
+  pcr_top_eco: SIGNOFF PASS pcr_top_eco: 33 passed; not applicable: faults
+  check-scan: PASS
+  check-xprop: PASS
+  check-clocks: PASS
+  check-utilization: PASS
+  check-power: PASS
+  trunk-report: PASS
+  check-flat-timing: PASS
+  check-abstract: PASS
+  checks-eco: PASS
+
+``checks-eco`` ran every check of the line above it on the ECO layout. The
+three configurations pass with nothing pending under a sign-off key. The
+``record`` check found every main figure within 2% of ``signoff.csv``, as
+recorded for the ECO in run r06, and the ``rebuilt`` check found the committed
+views equal to the ones just built at both releases (``views/`` and
+``views/release_1_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pcr_slice
+     - pcr_top (1.0)
+     - pcr_top_eco (1.1)
+   * - setup WNS, both modes, slow
+     - +0.198 ns
+     - +0.534 ns
+     - +0.348 ns
+   * - hold WNS, both modes, fast
+     - +0.123 ns
+     - +0.057 ns
+     - +0.057 ns
+   * - power, workload
+     - 11.62 mW
+     - 92.68 mW
+     - 93.68 mW
+   * - synthesized cells
+     - 12,926
+     - 26,053
+     - 26,531
+   * - ECO: cells added, removed, moved, resized; nets routed again
+     -
+     -
+     - 855, 106, 0, 0; 1,622
+
+These equal run r06 and release 1.0's run r05. The GDS of both tops built here
+equals, byte for byte, the one built in the working tree, now that streams
+carry no time stamp (SHA-256 ``fe0df8b5c7e0...`` for release 1.0 and
+``fc2f71abd51d...`` for release 1.1). ``make manifest`` wrote
+``r07_manifest.txt``: 36 hand-off files of both releases with size and
+SHA-256. The trunk report of the ECO layout from this run is
+``r07_trunk_report_eco.txt``.
+
+Full DRC deck on the top
+------------------------
+
+Sign-off's DRC leaves out the deck's extra rules on a design of over 10,000
+cells. The full deck (``signoff/pcr_top_full_deck.toml``, ``--only drc`` on one
+core) was started on the release 1.0 GDS, from a checkout of 7790b87 whose
+top DEF equals the release's, at the start of this session, with the other
+runs kept to about 10 GB. Its main-deck parts ended and its extra-rules part
+was still running after 2 hours 47 minutes at 32.8 GB resident when this
+record was written. FULL_DECK_STATUS
+
+What was not checked
+--------------------
+
+- The extra rules of the DRC deck, as above.
+- Density and fill, which sign-off does not check and the flow does not draw.
+- The ``rtl`` check proves 25,245 of 25,362 compare points of the ECO top; 117
+  CRC registers rest on 20,000 random cycles, as in release 1.0.
