@@ -76,7 +76,11 @@ core) was started on the release 1.0 GDS, from a checkout of 7790b87 whose
 top DEF equals the release's, at the start of this session, with the other
 runs kept to about 10 GB. Its main-deck parts ended and its extra-rules part
 was still running after 2 hours 47 minutes at 32.8 GB resident when this
-record was written. FULL_DECK_STATUS
+record was written.
+
+The same deck on the release 1.1 GDS (``signoff/pcr_top_eco_full_deck.toml``)
+was not started while that run held about 32 GB of the machine's 47 GB,
+since two such runs do not fit side by side.
 
 What was not checked
 --------------------
