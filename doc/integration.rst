@@ -560,11 +560,14 @@ Open and waived items
 ---------------------
 
 - The top's DRC in sign-off runs without the deck's extra rules, as the
-  sign-off command's release bars do for a block over 10,000 cells. A run
-  of the full deck on the release layout is recorded in the release record.
+  sign-off command's release bars do for a block over 10,000 cells. The runs
+  of the full deck on the layouts of both releases are recorded in the
+  release 1.1 record (run r07).
+- Release 1.0 keeps the race between a ``presetn`` fall and a core register
+  write (review finding ECO-4); release 1.1 removes it.
 - Measured against the top's own registers, the clock pins of banks 0 and 1
-  of ``u_slice_0`` arrive 0.19 ns late at slow, over the 0.1 ns share that
-  the plan gives macro pins. The share holds inside each slice, and the core
+  of ``u_slice_0`` arrive 0.19 ns late at slow in release 1.0 and 0.166 ns in
+  release 1.1, over the 0.1 ns share that the plan gives macro pins. The share holds inside each slice, and the core
   skew over all sinks (0.60 ns with derates) meets 0.7 ns.
 - Hold at the fast corner is thin on the scan hops between tap FIFO entries
   (+0.057 ns in sign-off), because the entry gates are balanced only on their
