@@ -65,7 +65,9 @@ carry no time stamp (SHA-256 ``fe0df8b5c7e0...`` for release 1.0 and
 ``fc2f71abd51d...`` for release 1.1). ``make manifest`` wrote
 ``r07_manifest.txt``: 36 hand-off files of both releases with size and
 SHA-256. The trunk report of the ECO layout from this run is
-``r07_trunk_report_eco.txt``.
+``r07_trunk_report_eco.txt``. ``.ci/run`` then passed from another fresh
+clone of cd7d7a2 with an empty home folder in 1,050 s (mutants of the three
+configurations 832 s of it).
 
 Full DRC deck on the top
 ------------------------
