@@ -74,15 +74,23 @@ Full DRC deck on the top
 
 Sign-off's DRC leaves out the deck's extra rules on a design of over 10,000
 cells. The full deck (``signoff/pcr_top_full_deck.toml``, ``--only drc`` on one
-core) was started on the release 1.0 GDS, from a checkout of 7790b87 whose
-top DEF equals the release's, at the start of this session, with the other
-runs kept to about 10 GB. Its main-deck parts ended and its extra-rules part
-was still running after 2 hours 47 minutes at 32.8 GB resident when this
-record was written.
+core) was started on the release 1.0 GDS at 00:58, from a checkout of 7790b87
+whose top DEF equals the release's, at the start of this session, with the
+other runs kept to about 10 GB. Its extra-rules part grew to 36.5 GB resident
+and ended at 06:02, after 5 hours 1 minute, without writing its report file,
+which is the time-out of the run. So the extra rules are again unchecked on
+release 1.0. Its main-deck parts then ran: the well rules found no marker,
+and the front-end and back-end rules were still running when this record was
+written (06:20).
 
 The same deck on the release 1.1 GDS (``signoff/pcr_top_eco_full_deck.toml``)
-was not started while that run held about 32 GB of the machine's 47 GB,
-since two such runs do not fit side by side.
+was not started while the first run held up to 36 GB of the machine's 47 GB,
+since two such runs do not fit side by side. It was started at 06:04, once
+the first had left its extra rules, and was 12 minutes into its extra rules
+(3 GB) when this record was written. It cannot end before the session does,
+so the extra rules are unchecked on release 1.1 as well. Any marker that a
+later run finds outside the ECO's cells and rerouted nets
+(``r06_eco_changes.txt``) belongs to release 1.0 too.
 
 What was not checked
 --------------------
