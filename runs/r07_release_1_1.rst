@@ -76,10 +76,10 @@ Sign-off's DRC leaves out the deck's extra rules on a design of over 10,000
 cells. The full deck (``signoff/pcr_top_full_deck.toml``, ``--only drc`` on one
 core) was started on the release 1.0 GDS at 00:58, from a checkout of 7790b87
 whose top DEF equals the release's, at the start of this session, with the
-other runs kept to about 10 GB. Its extra-rules part grew to 36.5 GB resident
-and ended at 06:02, after 5 hours 1 minute, without writing its report file,
-which is the time-out of the run. So the extra rules are again unchecked on
-release 1.0. Its main-deck parts then ran: the well rules found no marker,
+other runs kept to about 10 GB. Its extra-rules part grew to at least 36.5 GB
+resident and ended at 06:02, after 5 hours 1 minute, without writing its
+report file, which matches the run's time-out of 5 hours for a tool. So the
+extra rules are again unchecked on release 1.0. Its main-deck parts then ran: the well rules found no marker,
 and the front-end and back-end rules were still running when this record was
 written (06:20).
 
