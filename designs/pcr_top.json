@@ -92,7 +92,7 @@
       "+test=saturation",
       "+test=signature",
       "+test=same_row",
-      "+test=apb"
+      "+test=apb_alarm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,6 +26,7 @@ F_END = 0xFF
 # RECORD FLAGS
 R_OPTIONAL = 0x01
 R_LATENCY = 0x02
+R_ALARM_EITHER = 0x04  # left near a threshold write: bit 44 old threshold, bit 43 new, [47:45] write number
 R_END = 0xFF
 
 # CHECK KINDS
@@ -46,6 +47,7 @@ K_INIT_DONE = 0x10
 K_HOOK = 0x11
 K_SWEEP = 0x12
 K_FAULT = 0x13
+K_ALARMS = 0x14
 K_END = 0xFF
 K_DONE = 0xFE
 
@@ -54,6 +56,8 @@ HOOK_IDLE = 1
 HOOK_LATENCY = 2
 HOOK_CORE_RESET = 3
 HOOK_PCLK_RESET = 4
+HOOK_ALARM_RESET = 5
+HOOK_PCLK_PULSE = 6
 
 # Sweep walks in an idle chip. A walk to the last rows needs about 512 bank cycles, and the limit in core
 # cycles adds half of that again for the pipeline, the result slots and the polling.
@@ -195,6 +199,7 @@ class Case:
         self.params = [0, 0, 0, 0, 0]  # [1] watchdog in us, [3] and [4] steady load window
         self.row_free = {}
         self.totals = {}
+        self.alarm_writes = 0
         self.period = period or m.BUCKET_PERIOD_RESET
         self.disabled = set(disabled)
         if setup:
@@ -312,6 +317,7 @@ class Case:
             record = self.model.lookup(header.start, data, header.length, header.time)
             if record is not None:
                 record["cycles"] = header.cycles
+                record["write"] = self.alarm_writes
                 self.records.append((header.record_flags, record))
 
     def phase_now(self, t, items):
@@ -344,7 +350,15 @@ class Case:
                 elif address == m.STATS_CMD and not error:
                     op_code = (value >> 12) & 3
                     self.model.stats_command(op_code, value & 0x1FF, (value >> 16) & 0xF)
+                elif address == m.DELAY_ALARM:
+                    self.alarm_writes += 1
+                    if not error:
+                        self.model.set_delay_alarm(t, value)
                 self.check(K_WRITE, address, value, 0, error)
+            elif op == "alarm_write":
+                self.check(K_WRITE, m.DELAY_ALARM, item[1], 0, 0)
+            elif op == "alarms":
+                self.check(K_ALARMS, m.ALARMS, *self.model.alarms_range())
             elif op == "stats":
                 _, bearer, op_code = item
                 words = self.model.stats_command(op_code, bearer)
@@ -395,6 +409,26 @@ class Case:
                 raise ValueError(op)
         self.check(K_END)
 
+    def phases_end(self):
+        """Estimated end of the phases so far, each starting when the one before it has ended."""
+        end = 0.0
+        for t, _, kind, payload in sorted(self.events, key=lambda e: (e[0], e[1])):
+            if kind == "phase":
+                end = max(end, t) + phase_cost(payload[0])
+        return end
+
+    def alarm_write(self, t, value):
+        """A threshold write at t in running traffic.
+
+        The model takes the write before every lookup whose record can leave during the access, so
+        those records carry both thresholds."""
+        def early(_):
+            self.alarm_writes += 1
+            self.model.set_delay_alarm(t, value)
+
+        self.event(t - self.model.latency_ns - 1, "model", early)
+        self.phase(t, [("alarm_write", value)], busy=True)
+
     def counters(self):
         items = [("read", a) for a in (m.INSERTS, m.LOOKUPS, m.DISABLED_DROP, m.LOOKUP_MISS,
                                         m.PARITY_ERRORS, m.RECORDS, m.TAP_A_DROP, m.TAP_B_DROP)]
@@ -410,8 +444,14 @@ class Case:
             self.write_file(suffix, lines)
         lines = []
         for flags, record in self.records:
+            old, new = record["alarm"]
+            if old != new:
+                flags |= R_ALARM_EITHER
+                alarm = ((record["write"] & 7) << 45) | (old << 44) | (new << 43)
+            else:
+                alarm = new << 43
             lines.append(format((flags << 56) | (record.get("cycles", 0) << 50) | (record["slice"] << 48)
-                                | (record["bearer"] << 32) | record["delay"], "016x"))
+                                | alarm | (record["bearer"] << 32) | record["delay"], "016x"))
         lines.append(format(R_END << 56, "016x"))
         self.write_file("records", lines)
         lines = [format((kind << 120) | (address << 96) | ((v0 & m.MASK32) << 64)
@@ -516,8 +556,9 @@ def add_stats(total, stats):
 ACCESS_NS = 230
 COSTS = {"read": 1, "write": 1, "base": 1, "delta": 1, "range": 1, "sum": 2, "stats": 4, "accumulate": 4,
          "total": 4, "optional": 4, "loss_plus": 5, "records": 4, "init_done": 20, "model": 0, "sweep": 40,
-         "fault": 0}
-HOOK_NS = {HOOK_LATENCY: 0, HOOK_CORE_RESET: 4000, HOOK_PCLK_RESET: 3000}
+         "fault": 0, "alarm_write": 1, "alarms": 1}
+HOOK_NS = {HOOK_LATENCY: 0, HOOK_CORE_RESET: 4000, HOOK_PCLK_RESET: 3000, HOOK_ALARM_RESET: 4000,
+           HOOK_PCLK_PULSE: 200}
 
 
 def phase_cost(items):
@@ -1204,9 +1245,9 @@ def same_row():
     return case
 
 
-def apb():
+def apb(alarm=False):
     disabled = 511
-    case = Case("apb", 12, setup=False, disabled=[disabled], first_header=44000)
+    case = Case("apb_alarm" if alarm else "apb", 12, setup=False, disabled=[disabled], first_header=44000)
 
     # reset values before any write
     reset_values = [("read", m.ID, m.ID_VALUE), ("read", m.STATUS, 0),
@@ -1215,6 +1256,8 @@ def apb():
                     ("read", m.STATS_DELAY_SUM, 0), ("read", m.STATS_LOSS_MAX, 0), ("read", m.STATS_SHIFT, 0)]
     reset_values += [("read", m.BEARER_EN + 4 * w, 0) for w in range(16)]
     reset_values += case.counters()
+    if alarm:
+        reset_values += [("read", m.DELAY_ALARM, m.DELAY_ALARM_RESET), ("alarms",)]
     case.phase(0, reset_values, busy=True)
 
     # access rights
@@ -1223,13 +1266,20 @@ def apb():
                  m.STATS_SHIFT, m.TAP_A_DROP, m.TAP_B_DROP, m.INSERTS, m.LOOKUPS, m.DISABLED_DROP,
                  m.LOOKUP_MISS, m.PARITY_ERRORS, m.RECORDS]
     read_only += [m.SLICE_DUP + 8 * s for s in range(4)] + [m.SLICE_COLLISION + 8 * s for s in range(4)]
+    if alarm:
+        read_only.append(m.ALARMS)
     for address in read_only:
         rights.append(("write", address, 0x5A5A5A5A, 1))
     rights += [("read", m.ID, m.ID_VALUE), ("read", m.STATS_SHIFT, 0), ("read", m.INSERTS, 0),
                ("read", m.SLICE_COLLISION + 24, 0)]
     unmapped = [0x008, 0x00C, 0x018, 0x01C, 0x034, 0x038, 0x03C, 0x0C0, 0x0FC, 0x100, 0x800, 0xFFFC]
     for address in unmapped:
-        rights += [("read", address, 0, 0, 1), ("write", address, 0xFFFFFFFF, 1)]
+        if alarm and address == m.DELAY_ALARM:
+            rights += [("read", address, m.DELAY_ALARM_RESET), ("write", address, 0xFFFFFFFF, 0)]
+        elif alarm and address == m.ALARMS:
+            rights += [("read", address, 0), ("write", address, 0xFFFFFFFF, 1)]
+        else:
+            rights += [("read", address, 0, 0, 1), ("write", address, 0xFFFFFFFF, 1)]
     rights += [("write", 0x011, 5000, 1), ("read", 0x011, 0, 0, 1), ("write", 0x042, 0xFFFFFFFF, 1),
                ("read", 0x08A, 0, 0, 1), ("read", 0x001, 0, 0, 1),
                ("read", m.BUCKET_PERIOD, m.BUCKET_PERIOD_RESET), ("read", m.BEARER_EN, 0),
@@ -1255,12 +1305,122 @@ def apb():
         case.phase(start, items, busy=True)
 
     end = first + count * HEADER_NS + 3000
-    case.phase(end, [("records", 5000)] + [("total", b) for b in bearers] + case.counters(), busy=True)
+    items = [("records", 5000)] + [("total", b) for b in bearers] + case.counters()
+    case.phase(end, items, busy=True)
+    if alarm:
+        delay_alarm(case, case.phases_end() + 5000, disabled)
     return case
 
 
+def delay_alarm(case, t, disabled):
+    """Delay alarm steps from t on, after the steps of the apb run."""
+    bearers = iter(range(200, 500))
+
+    def pair(t, delay, slice_=None):
+        packet = case.fresh(t, t + 1000, slice_)
+        time = case.tuser_time(t)
+        bearer = next(bearers)
+        case.send(0, t, packet, bearer, time=time)
+        case.send(1, t + 1000, packet, bearer, time=(time + delay) & ((1 << 48) - 1))
+        return t + 1500
+
+    # read back
+    items = []
+    for value in (0x00000000, 0xFFFFFFFE, 0x5A5AA5A5, 0xA5A55A5A, 0x80000000, 0x7FFFFFFF, 0x00000001,
+                  m.DELAY_ALARM_RESET):
+        items += [("write", m.DELAY_ALARM, value, 0), ("read", m.DELAY_ALARM, value)]
+    items += [("write", m.ALARMS, 0x00000001, 1), ("alarms",), ("read", m.ALARMS, 0)]
+    case.phase(t, items)
+    t += phase_cost(items) + 2000
+
+    # Large delays at the reset threshold, which no delay exceeds. Each slice sees them.
+    for k, delay in enumerate((0xFFFFFFFF, 0xFFFFFFFE, 0x80000000, 0x7FFFFFFF, 0x80000001, 0xFFFF0000,
+                               0x00010000, 0x00000000)):
+        t = pair(t, delay, k % 4)
+    items = [("records", 5000), ("alarms",), ("read", m.DELAY_ALARM, m.DELAY_ALARM_RESET)]
+    case.phase(t + 1000, items)
+    t += 1000 + phase_cost(items) + 2000
+
+    # One below, at and one above each threshold in every slice, with the last record of each group left
+    # on rec_tdata while the next threshold is written. Its bit 43 must not follow the new threshold.
+    groups = [
+        (0x00012345, [0x00012344, 0x00012345, 0x00012346] * 4
+         + [0x80000000, 0x00000000, 0xFFFFFFFF, 0x00012346]),
+        (0x80000010, [0x8000000F, 0x80000010, 0x80000011] * 4 + [0xFFFFFFFF, 0x00000020]),
+        (0x00000000, [0x00000000, 0x00000001] * 4 + [0x00000000, 0x00000001]),
+        (0xFFFFFFFE, [0xFFFFFFFD, 0xFFFFFFFE, 0xFFFFFFFF] * 4),
+    ]
+    for threshold, delays in groups:
+        items = [("write", m.DELAY_ALARM, threshold, 0), ("read", m.DELAY_ALARM, threshold)]
+        case.phase(t, items)
+        t += phase_cost(items) + 2000
+        for k, delay in enumerate(delays):
+            t = pair(t, delay, k % 4)
+        items = [("records", 5000), ("alarms",)]
+        case.phase(t + 1000, items)
+        t += 1000 + phase_cost(items) + 2000
+
+    # Threshold writes in running traffic. Every delay lies between the two thresholds, so each record
+    # shows which one it met. One-beat lookups every two core cycles from well before each access to well
+    # after it leave several records inside the access, and some in the few cycles after the write.
+    low, high = 1500, 6000
+    items = [("write", m.DELAY_ALARM, low, 0)]
+    case.phase(t, items)
+    t += phase_cost(items) + 2000
+    spacing = 2 * m.CORE_PERIOD_NS
+    writes = [t + 4500 + 6000 * j for j in range(8)]
+    for j, at in enumerate(writes):
+        k = 0
+        while k * spacing < 2400:
+            tb = at - 1200 + k * spacing
+            packet = case.fresh(tb - 3000, tb, short=True)
+            bearer = 100 + k % 64
+            case.send(0, tb - 3000, packet, bearer)
+            case.send(1, tb, packet, bearer)
+            k += 1
+        case.alarm_write(at, high if j % 2 == 0 else low)
+    end = writes[-1] + 1200
+    t = end + 3000 + 2000
+    items = [("records", 5000), ("alarms",), ("read", m.DELAY_ALARM, low), ("alarms",),
+             ("hook", HOOK_PCLK_PULSE), ("read", m.DELAY_ALARM, low), ("alarms",)]
+    case.phase(t, items)
+    t += phase_cost(items) + 2000
+
+    # Core reset in running traffic. Flagged records lead up to it, inserts of a disabled bearer run across
+    # it and lookups that miss run into it.
+    items = [("write", m.DELAY_ALARM, high, 0)]
+    case.phase(t, items)
+    t += phase_cost(items) + 2000
+    for k in range(12):
+        t = pair(t, high + 1 + 977 * k, k % 4)
+    reset_at = round(t + 2000)
+    width = 1000
+    release = reset_at + width
+    junk = t - 3000
+    while junk < release + 3000:
+        case.send(0, junk, case.fresh(junk, case.hold_until(junk)), disabled, in_model=False)
+        if junk + HEADER_NS + 9 * TAP_NS < release:
+            case.send(1, junk + HEADER_NS, case.fresh(junk, junk + 1), disabled, in_model=False)
+        junk += 2 * HEADER_NS
+    case.phase(reset_at - 1000, [("hook", HOOK_ALARM_RESET, reset_at, width)], busy=True)
+    case.event(release, "model", lambda _: case.model.core_reset(release))
+    t = release + 4000
+    case.setup(t, busy=True)
+    t += 12000
+
+    # after the reset: the reset threshold again, then a written one
+    for k, delay in enumerate((0xFFFFFFFF, 0x80000000, 0x00000100, 0x00000101)):
+        t = pair(t, delay, k % 4)
+    items = [("records", 5000), ("alarms",), ("write", m.DELAY_ALARM, 0x100, 0)]
+    case.phase(t + 1000, items)
+    t += 1000 + phase_cost(items) + 2000
+    for k, delay in enumerate((0x000000FF, 0x00000100, 0x00000101, 0x80000000)):
+        t = pair(t, delay, k % 4)
+    case.phase(t + 1000, [("records", 5000), ("alarms",), ("read", m.RECORDS), ("read", m.DELAY_ALARM, 0x100)])
+
+
 RUNS = [workload, latency, reset_core, reset_taps, reset_pclk, credits, duplicates, window, saturation,
-        signature, same_row, apb]
+        signature, same_row, apb, lambda: apb(alarm=True)]
 
 
 def main():

@@ -22,6 +22,7 @@ STATS_MATCHED = 0x024
 STATS_DELAY_SUM = 0x028
 STATS_LOSS_MAX = 0x02C
 STATS_SHIFT = 0x030
+DELAY_ALARM = 0x034
 BEARER_EN = 0x040
 TAP_A_DROP = 0x080
 TAP_B_DROP = 0x084
@@ -33,7 +34,9 @@ PARITY_ERRORS = 0x098
 RECORDS = 0x09C
 SLICE_DUP = 0x0A0
 SLICE_COLLISION = 0x0A4
+ALARMS = 0x0C0
 ID_VALUE = 0x50435201
+DELAY_ALARM_RESET = MASK32
 
 OP_SNAPSHOT = 0
 OP_SNAPSHOT_CLEAR = 1
@@ -171,9 +174,10 @@ class Correlator:
     keep clear of such cases.
     """
 
-    def __init__(self, latency_ns=1200.0, skew_ns=500.0):
+    def __init__(self, latency_ns=1200.0, skew_ns=500.0, write_ns=1500.0):
         self.latency_ns = latency_ns
         self.skew_ns = skew_ns
+        self.write_ns = write_ns
         self.tap_drops = [0, 0]
         self.core_reset(0.0)
 
@@ -188,8 +192,11 @@ class Correlator:
         self.records = []
         self.counters = {
             INSERTS: 0, LOOKUPS: 0, DISABLED_DROP: 0, LOOKUP_MISS: 0,
-            PARITY_ERRORS: 0, RECORDS: 0,
+            PARITY_ERRORS: 0, RECORDS: 0, ALARMS: 0,
         }
+        self.delay_alarm = DELAY_ALARM_RESET
+        self.alarm_change = None
+        self.alarms_open = 0
         for s in range(SLICES):
             self.counters[SLICE_DUP + 8 * s] = 0
             self.counters[SLICE_COLLISION + 8 * s] = 0
@@ -204,6 +211,27 @@ class Correlator:
         self.period = period
         return True
 
+    def set_delay_alarm(self, at_ns, value):
+        """A threshold write whose access starts at at_ns and ends within write_ns."""
+        self.alarm_change = (at_ns, at_ns + self.write_ns, self.delay_alarm, value & MASK32)
+        self.delay_alarm = value & MASK32
+
+    def threshold_for(self, t_ns):
+        """Old and new threshold for a record of a header that starts at t_ns, equal where only one applies."""
+        if self.alarm_change is None:
+            return self.delay_alarm, self.delay_alarm
+        start, end, old, new = self.alarm_change
+        if t_ns + self.latency_ns < start:
+            return old, old
+        if t_ns > end:
+            return new, new
+        return old, new
+
+    def alarms_range(self):
+        """Lowest and highest possible ALARMS count."""
+        count = self.counters[ALARMS]
+        return count & MASK32, (count + self.alarms_open) & MASK32
+
     def enable_bearers(self, bearers, enable=True):
         for b in bearers:
             self.enables[b] = enable
@@ -217,6 +245,8 @@ class Correlator:
             return self.shift
         if address == BUCKET_PERIOD:
             return self.period
+        if address == DELAY_ALARM:
+            return self.delay_alarm
         if BEARER_EN <= address < BEARER_EN + 64:
             word = (address - BEARER_EN) // 4
             return sum(1 << i for i in range(32) if self.enables[32 * word + i])
@@ -326,8 +356,14 @@ class Correlator:
         delay = (time - entry.time) & MASK32
         self.stats[entry.bearer].match(delay, self.shift)
         self.counters[RECORDS] += 1
+        old, new = self.threshold_for(t_ns)
+        alarm = (delay > old, delay > new)
+        if alarm[0] and alarm[1]:
+            self.counters[ALARMS] += 1
+        elif alarm[0] != alarm[1]:
+            self.alarms_open += 1
         record = {"slice": slice_, "bearer": entry.bearer, "delay": delay,
-                  "sequence": self.sequence}
+                  "sequence": self.sequence, "alarm": alarm}
         self.sequence = (self.sequence + 1) & MASK16
         self.records.append(record)
         return record

@@ -203,3 +203,68 @@ def test_gate_windows_of_a_hit_and_a_bucket_advance():
     assert advance == 2074
     gate.bucket(advance)
     assert [gate.record_cycles(advance + k) for k in (-1, 0, 8, 9)] == [10, 9, 9, 10]
+
+
+def test_alarm_only_above_the_threshold():
+    model = chip()
+    model.set_delay_alarm(0, 5000)
+    data = [packet(0x100 + k) for k in range(3)]
+    for k, d in enumerate(data):
+        model.insert(1000 + 100 * k, d, len(d), 0, 1)
+    flags = [model.lookup(9000 + 100 * k, d, len(d), delay)["alarm"]
+             for k, (d, delay) in enumerate(zip(data, (4999, 5000, 5001)))]
+    assert flags == [(False, False), (False, False), (True, True)]
+    assert model.register(m.ALARMS) == 1
+    assert model.alarms_range() == (1, 1)
+
+
+def test_reset_threshold_never_flags():
+    model = chip()
+    assert model.register(m.DELAY_ALARM) == 0xFFFFFFFF
+    delays = (0xFFFFFFFF, 0xFFFFFFFE, 0x80000000, 0x7FFFFFFF)
+    data = [packet(0x200 + k) for k in range(len(delays))]
+    for k, d in enumerate(data):
+        model.insert(1000 + 100 * k, d, len(d), 0x10, 1)
+    for k, (d, delay) in enumerate(zip(data, delays)):
+        record = model.lookup(5000 + 100 * k, d, len(d), 0x10 + delay)
+        assert record["delay"] == delay and record["alarm"] == (False, False)
+    assert model.register(m.ALARMS) == 0
+
+
+def test_alarm_compare_is_unsigned():
+    model = chip()
+    model.set_delay_alarm(0, 0x80000010)
+    delays = (0x20, 0x80000010, 0x80000011)
+    data = [packet(0x300 + k) for k in range(len(delays))]
+    for k, d in enumerate(data):
+        model.insert(1000 + 100 * k, d, len(d), 0, 1)
+    for k, (d, delay) in enumerate(zip(data, delays)):
+        model.lookup(5000 + 100 * k, d, len(d), delay)
+    assert [r["alarm"][0] for r in model.records] == [False, False, True]
+
+
+def test_threshold_write_against_records():
+    model = chip()
+    model.set_delay_alarm(0, 1000)
+    data = [packet(0x400 + k) for k in range(4)]
+    for k, d in enumerate(data):
+        model.insert(1000 + 10 * k, d, len(d), 0, 1)
+    model.set_delay_alarm(20000, 9000)
+    assert model.register(m.DELAY_ALARM) == 9000
+    starts = (20000 - model.latency_ns - 1, 20000 - 100, 20000 + model.write_ns, 20000 + model.write_ns + 1)
+    flags = [model.lookup(t, d, len(d), 5000)["alarm"] for t, d in zip(starts, data)]
+    assert flags == [(True, True), (True, False), (True, False), (False, False)]
+    assert model.alarms_range() == (1, 3)
+
+
+def test_core_reset_restores_threshold_and_clears_alarms():
+    model = chip()
+    model.set_delay_alarm(0, 10)
+    data = packet()
+    model.insert(1000, data, len(data), 0, 1)
+    model.lookup(2000, data, len(data), 11)
+    assert model.register(m.ALARMS) == 1
+    model.core_reset(5000)
+    assert model.register(m.DELAY_ALARM) == 0xFFFFFFFF
+    assert model.register(m.ALARMS) == 0
+    assert model.alarms_range() == (0, 0)

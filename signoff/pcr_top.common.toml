@@ -1,4 +1,10 @@
 include = "signoff/pcr_top.limits.toml"
+design = "designs/pcr_top.json"
+
+[files]
+synth = "build/pcr_top/synth/synth.v"
+def = "build/pcr_top/final/final.def"
+gds = "build/pcr_top/final/final.gds"
 
 [vars]
 slice_views = "build/pcr_slice/views"
@@ -89,7 +95,7 @@ reason = "each tap reset is released by its own synchronizer in the tap domain a
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "released by the pclk synchronizer and, into the core, by the synchronizer that returns the bridge to idle (in release 1.1 a two-flop synchronizer of presetn comes first)"
+reason = "released by the pclk synchronizer and, into the core, by the synchronizer that returns the bridge to idle, behind a two-flop synchronizer of presetn"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,6 +145,11 @@ scheme = "qualified"
 from = ["u_regs.rdata_q"]
 reason = "read data held while the acknowledge is high, taken by pclk only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.alarm_rdata_q", "u_regs.alarm_read_q"]
+reason = "alarm read data and its select, held while the acknowledge is high and taken by pclk only after the synchronized acknowledge"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -149,6 +160,11 @@ names = [
   "tap_b_tuser[40]", "tap_b_tuser[41]", "tap_b_tuser[42]", "tap_b_tuser[43]", "tap_b_tuser[44]", "tap_b_tuser[45]", "tap_b_tuser[46]", "tap_b_tuser[47]",
 ]
 reason = "tuser carries a 48-bit PTP time, of which only bits 31:0 are used for delays modulo 2^32"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[44]", "rec_tdata[45]", "rec_tdata[46]", "rec_tdata[47]"]
+reason = "bits 47:44 of a delay record are reserved and always zero"
 
 # SCAN
 [[inserted]]
@@ -161,3 +177,12 @@ reason = "scan flops and chains are added after the floorplan, and the RTL ties 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pcr_top.lef"
+built = "build/pcr_top/views/pcr_top.lef"
+
+[[rebuilt]]
+committed = "views/pcr_top_*.lib"
+built = "build/pcr_top/views/pcr_top_*.lib"

@@ -1,4 +1,4 @@
-include = ["signoff/pcr_top.common.toml", "signoff/pcr_top.r1_0.toml"]
+include = "signoff/pcr_top.common.toml"
 name = "pcr_top"
 
 # DECKS

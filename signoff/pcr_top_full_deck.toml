@@ -1,6 +1,6 @@
-include = ["signoff/pcr_top.common.toml", "signoff/pcr_top.r1_0.toml"]
+include = "signoff/pcr_top.common.toml"
 name = "pcr_top"
 
-# The full DRC deck, extra rules included, on the top's GDS. It runs flat on one core for
-# several hours, so it stands beside the sign-off runs and is started with --only drc.
+# The full DRC deck, extra rules included, on the top's GDS. It runs for several hours, so it stands
+# beside the sign-off runs and is started with --only drc.
 patience = 1.67

@@ -1,117 +1,0 @@
-{
-  "top": "pcr_top",
-  "files": [
-    "build/eco/src/rtl/pcr_pkg.sv",
-    "build/eco/src/rtl/pcr_apb.sv",
-    "build/eco/src/rtl/pcr_clkctl.sv",
-    "build/eco/src/rtl/pcr_clock_gate.sv",
-    "build/eco/src/rtl/pcr_dispatch.sv",
-    "build/eco/src/rtl/pcr_record.sv",
-    "build/eco/src/rtl/pcr_regs.sv",
-    "build/eco/src/rtl/pcr_regs_counter.sv",
-    "build/eco/src/rtl/pcr_reset_sync.sv",
-    "build/eco/src/rtl/pcr_signature.sv",
-    "build/eco/src/rtl/pcr_slice.sv",
-    "build/eco/src/rtl/pcr_slice_match.sv",
-    "build/eco/src/rtl/pcr_slice_queue.sv",
-    "build/eco/src/rtl/pcr_slice_results.sv",
-    "build/eco/src/rtl/pcr_slice_scheduler.sv",
-    "build/eco/src/rtl/pcr_slice_sweep.sv",
-    "build/eco/src/rtl/pcr_sram_1p_512x64.sv",
-    "build/eco/src/rtl/pcr_sram_2p_512x32.sv",
-    "build/eco/src/rtl/pcr_stats.sv",
-    "build/eco/src/rtl/pcr_stats_merge.sv",
-    "build/eco/src/rtl/pcr_sync.sv",
-    "build/eco/src/rtl/pcr_tap_rx.sv",
-    "build/eco/src/rtl/pcr_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
-    },
-    {
-      "port": "tap_a_clk",
-      "period_ns": 6.399,
-      "target_ns": 6.399
-    },
-    {
-      "port": "tap_b_clk",
-      "period_ns": 6.399,
-      "target_ns": 6.399
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "tap_a_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "tap_b_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pcr_tb",
-    "files": [
-      "build/eco/src/tb/pcr_bank_fault.sv",
-      "build/eco/src/tb/pcr_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset_core",
-      "+test=reset_taps",
-      "+test=reset_pclk",
-      "+test=credits",
-      "+test=duplicates",
-      "+test=window",
-      "+test=saturation",
-      "+test=signature",
-      "+test=same_row",
-      "+test=apb_alarm"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/pcr_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "pcr_slice"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/pcr_top.tcl",
-    "sdc": [
-      "constraints/pcr_top.func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
