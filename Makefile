@@ -184,9 +184,8 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256
 	$(call run,CORNER=fast $(call layout,flow/views.tcl,$(BUILD_DIR)/views/fast.log),$(BUILD_DIR)/views/fast.log)
 
 # SIGN-OFF
-# Both levels of release 1.0 from synthesis to GDS and their hand-off views, then the release 1.1 ECO on the routed
-# top, then one whole sign-off run at a time (slice, top, ECO), then the project's own checks on release 1.0 and on
-# the ECO layout. Every part runs even after a failure, and the summary names what failed.
+# Both levels from synthesis to GDS and their hand-off views, then one whole sign-off run at a time, then the
+# project's own checks. Every part runs even after a failure, and the summary names what failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
@@ -197,13 +196,11 @@ signoff:
 	@: > $(SIGNOFF_DIR)/summary.txt
 	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) views-slice gds-slice gds-top final-top views-top \
 		|| { echo "layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
-	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) eco \
-		|| { echo "eco layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
-	@for level in pcr_slice pcr_top pcr_top_eco; do \
+	@for level in pcr_slice pcr_top; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)" >> $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@for check in $(CHECK_TARGETS) checks-eco; do \
+	@for check in $(CHECK_TARGETS); do \
 		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
 		then echo "$$check: PASS" >> $(SIGNOFF_DIR)/summary.txt; \
 		else echo "$$check: FAIL ($$(grep -E '^(FAIL|NOT RUN)' $(SIGNOFF_DIR)/$$check.log | head -n 1))" >> $(SIGNOFF_DIR)/summary.txt; fi; \
@@ -214,6 +211,22 @@ signoff:
 versions:
 	$(tool_versions)
 
+# TEST CASES
+# The generator writes every case again in a folder of its own, and each must equal the committed file.
+CASES_DIR := build/cases
+.PHONY: cases
+cases:
+	@rm -rf $(CASES_DIR)
+	@mkdir -p $(CASES_DIR)/tests/cases
+	cp -r model $(CASES_DIR)/
+	cd $(CASES_DIR) && python3 model/gen_cases.py > gen_cases.log
+	@count=0; for file in $(CASES_DIR)/tests/cases/*.hex; do \
+		count=$$((count + 1)); \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "FAIL cases: $$(basename $$file) differs"; exit 1; }; \
+	done; \
+	test $$count -gt 0 || { echo "FAIL cases: the generator wrote no case"; exit 1; }; \
+	echo "cases: $$count cases equal the committed ones"
+
 clean-level:
 	rm -rf $(BUILD_DIR)
 
@@ -223,4 +236,3 @@ include ci.mk
 include checks.mk
 include pictures.mk
 include reports.mk
-include eco.mk

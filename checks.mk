@@ -1,19 +1,4 @@
 # LAYOUT UNDER CHECK
-# Release 1.0 by default. CHECK_RELEASE=1.1 checks its ECO instead: the edited top with the patched RTL and
-# testbench, beside the unchanged slice, in a check folder of its own.
-CHECK_RELEASE ?= 1.0
-ifeq ($(CHECK_RELEASE),1.1)
-CHECK_DIR ?= build/checks_eco
-CHECK_TOP_DIR ?= build/eco
-CHECK_RTL_DIR ?= build/eco/src/rtl
-CHECK_TB_DIR ?= build/eco/src/tb
-SCAN_CHAINS_TOP ?= build/eco/final/scan_chains.txt
-UTILIZATION_GROWTH_TOP ?= build/pcr_top/final/final.def build/eco/final/final.def
-CHECK_ECO_LOG := build/eco/final/eco.log
-CHECK_RELEASE_FLAG := CHECK_RELEASE=1.1
-else ifneq ($(CHECK_RELEASE),1.0)
-$(error CHECK_RELEASE is 1.0 or 1.1, not $(CHECK_RELEASE))
-endif
 CHECK_DIR ?= build/checks
 CHECK_TOP_DIR ?= build/pcr_top
 CHECK_RTL_DIR ?= rtl
@@ -26,15 +11,12 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
 .PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
-	check-abstract checks checks-eco manifest
+	check-abstract checks manifest
 
 CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-abstract
 
 checks: $(CHECK_TARGETS)
-
-checks-eco:
-	@$(MAKE) --no-print-directory CHECK_RELEASE=1.1 checks
 
 # NETLISTS
 # Each level is checked on its routed netlist where one exists, else on a netlist written from its placed database.
@@ -152,11 +134,6 @@ UTILIZATION_DEF_TOP ?= build/pcr_top/floorplan/floorplan.def
 UTILIZATION_FLOORPLAN_SLICE ?= build/pcr_slice/floorplan/floorplan.settings
 UTILIZATION_FLOORPLAN_TOP ?= build/pcr_top/floorplan/floorplan.settings
 
-# The ECO keeps the floorplan of release 1.0, so the starting figure that is judged is that floorplan's. The
-# standard cells that the ECO adds to the routed top, less those it removes, are reported beside it, repair
-# buffers included, since the routed layout does not tell them apart from the change.
-UTILIZATION_GROWTH_TOP ?=
-
 check-utilization:
 	@status=0; \
 	python3 scripts/check_utilization.py pcr_slice --def $(UTILIZATION_DEF_SLICE) \
@@ -164,8 +141,7 @@ check-utilization:
 		$(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --memories RM_IHPSG13_1P_512x64_c2_bm_bist || status=1; \
 	python3 scripts/check_utilization.py pcr_top --def $(UTILIZATION_DEF_TOP) \
 		--floorplan $(UTILIZATION_FLOORPLAN_TOP) --lef $(PLATFORM_LEF) \
-		$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --memories RM_IHPSG13_2P_512x32_c2_bm_bist \
-		$(if $(UTILIZATION_GROWTH_TOP),--growth $(UTILIZATION_GROWTH_TOP)) || status=1; \
+		$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --memories RM_IHPSG13_2P_512x32_c2_bm_bist || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-utilization: a level is over its starting utilization"; exit 1; fi; \
 	echo "PASS check-utilization: both levels within their starting utilization"
 
@@ -248,7 +224,7 @@ trunk-report:
 	@$(call trunk_session,flow/trunk_flat.tcl,flat)
 	@$(call trunk_session,flow/trunk_report.tcl,trunk)
 	@{ echo "Trunk report of the routed top at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- \
-		|| echo ' with uncommitted changes'), written by $(strip make trunk-report $(CHECK_RELEASE_FLAG))."; \
+		|| echo ' with uncommitted changes'), written by make trunk-report."; \
 	echo "Layout $(CHECK_TOP_DIR)/final/final.odb, sha256 $$(sha256sum $(CHECK_TOP_DIR)/final/final.odb | cut -c 1-16)."; \
 	echo; cat $(TRUNK_DIR)/trunk.txt; \
 	echo "POWER"; echo "  check-power on $$($(power_source))"; sed 's/^/  /' $(POWER_VERDICT); } \
@@ -298,9 +274,8 @@ check-flat-timing:
 # routing layers, supply straps on TopMetal1 for the top's grid, and the top's stage logs.
 # The slice leaves scan_mode unread, so the router finds no gate behind that pin and warns about it.
 ABSTRACT_LEF ?= build/pcr_slice/views/pcr_slice.lef
-# The ECO edits the routed top of release 1.0, so its own log is read after that release's stage logs.
 ABSTRACT_LOGS := $(foreach stage,floorplan place cts route,build/pcr_top/$(stage)/$(stage).log) \
-	build/pcr_top/final/finish.log $(CHECK_ECO_LOG)
+	build/pcr_top/final/finish.log
 
 check-abstract: SHELL := /bin/bash
 check-abstract:

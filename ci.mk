@@ -56,27 +56,20 @@ endef
 # pytest exits 5 when it collects no test, which fails this step as it should.
 ci-model:
 	python3 -m pytest -q model
-	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory cases
 
 # BENCHES
-# The release 1.1 configuration reads the patched copy of the sources, which eco-source makes.
 ci-bench:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_bench,--only lock$(comma)design$(comma)bench)
 	$(call signoff_run,signoff/pcr_top.toml,top_bench,--only lock$(comma)design$(comma)bench)
-	$(MAKE) --no-print-directory eco-source
-	$(call signoff_run,signoff/pcr_top_eco.toml,eco_bench,--only lock$(comma)design$(comma)bench)
 
 ci-coverage:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_coverage,--only coverage)
 	$(call signoff_run,signoff/pcr_top.toml,top_coverage,--only coverage)
-	$(MAKE) --no-print-directory eco-source
-	$(call signoff_run,signoff/pcr_top_eco.toml,eco_coverage,--only coverage)
 
 ci-mutants:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_mutants,--only mutants)
 	$(call signoff_run,signoff/pcr_top.toml,top_mutants,--only mutants)
-	$(MAKE) --no-print-directory eco-source
-	$(call signoff_run,signoff/pcr_top_eco.toml,eco_mutants,--only mutants)
 
 # PLACEMENT
 ci-place-slice:

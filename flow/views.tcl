@@ -47,9 +47,8 @@ proc set_header {file text} {
 
 # VIEWS
 # One corner per session, since with several loaded every view takes the slow corner's clock to output.
-set make_target [expr {[info exists ::env(VIEWS_TARGET)] ? $::env(VIEWS_TARGET) : "views"}]
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
-set_header $dir/${level}_$corner.lib "/* written by make $make_target from flow/views.tcl, corner $corner */"
+set_header $dir/${level}_$corner.lib "/* written by make views from flow/views.tcl, corner $corner */"
 # The clock record gives the level above the partition's insertion, so the top writes none.
 if {$level eq "pcr_slice"} {
   set scene [[lindex [sta::scenes] 0] name]
@@ -58,6 +57,6 @@ if {$level eq "pcr_slice"} {
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$level.lef
-  set_header $dir/$level.lef "# written by make $make_target from flow/views.tcl"
+  set_header $dir/$level.lef "# written by make views from flow/views.tcl"
   write_verilog $dir/$level.v
 }

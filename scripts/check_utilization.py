@@ -47,11 +47,6 @@ def read_components(path):
     return components, [(x / units, y / units) for x, y in rows]
 
 
-def standard_cells(components, memories):
-    return [master for _, master, _ in components
-            if master not in memories and master != BLOCK_MASTER and not PHYSICAL_ONLY.match(master)]
-
-
 # The core outline and the slice footprints, as the floorplan placed them.
 def read_floorplan(path):
     core = None
@@ -79,8 +74,6 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.settings, for the core and slice outlines")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files")
     parser.add_argument("--memories", nargs="+", required=True, help="memory masters of the level")
-    parser.add_argument("--growth", nargs=2, metavar=("BEFORE", "AFTER"),
-                        help="routed DEFs before and after an ECO on the same floorplan")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
 
@@ -88,7 +81,6 @@ def main():
         sizes = read_sizes(arguments.lef)
         components, rows = read_components(arguments.def_file)
         (x0, y0, x1, y1), footprints = read_floorplan(arguments.floorplan)
-        routed = [read_components(path)[0] for path in arguments.growth] if arguments.growth else []
     except (OSError, ValueError) as error:
         print(f"FAIL utilization {arguments.level}: {error}")
         return 1
@@ -101,15 +93,15 @@ def main():
         return 1
 
     # AREAS
-    unknown = sorted({master for layout in [components] + routed for _, master, _ in layout
-                      if master not in sizes and master != BLOCK_MASTER})
+    unknown = sorted({master for _, master, _ in components if master not in sizes and master != BLOCK_MASTER})
     # At the floorplan only the memories and slices are placed; the cells count wherever they are.
     unplaced = [name for name, master, placed in components
                 if not placed and (master in arguments.memories or master == BLOCK_MASTER)]
     if unknown or unplaced:
         print(f"FAIL utilization {arguments.level}: no LEF size for {unknown[:5]}, {len(unplaced)} unplaced")
         return 1
-    cells = standard_cells(components, arguments.memories)
+    cells = [master for _, master, _ in components
+             if master not in arguments.memories and master != BLOCK_MASTER and not PHYSICAL_ONLY.match(master)]
     memories = [master for _, master, _ in components if master in arguments.memories]
     blocks = sorted(name for name, master, _ in components if master == BLOCK_MASTER)
     if blocks != sorted(footprints):
@@ -119,21 +111,6 @@ def main():
     memory_area = sum(sizes[master] for master in memories)
     block_area = sum(footprints.values())
     available = core - block_area
-
-    # ECO GROWTH
-    # Only standard cells may change, since the floorplan stays as it is.
-    growth_cells = 0
-    growth_area = 0.0
-    if routed:
-        fixed = [sorted(master for _, master, _ in layout if master in arguments.memories or master == BLOCK_MASTER)
-                 for layout in routed]
-        if fixed[0] != fixed[1]:
-            print(f"FAIL utilization {arguments.level}: memories or slices differ between "
-                  f"{' and '.join(arguments.growth)}")
-            return 1
-        before, after = (standard_cells(layout, arguments.memories) for layout in routed)
-        growth_cells = len(after) - len(before)
-        growth_area = sum(sizes[master] for master in after) - sum(sizes[master] for master in before)
     utilization = (cell_area + memory_area) / available
 
     print(f"utilization of {arguments.level} ({arguments.def_file})")
@@ -143,11 +120,6 @@ def main():
     print(f"  {f'cells ({len(cells)})':<28} {cell_area / 1e6:9.4f} mm2")
     print(f"  {f'memories ({len(memories)})':<28} {memory_area / 1e6:9.4f} mm2")
     print(f"  {'utilization':<28} {utilization * 100:8.2f} %  (target {target * 100:.0f} %)")
-    if routed:
-        print(f"  {f'ECO growth ({growth_cells:+d} cells)':<28} {growth_area / 1e6:9.4f} mm2  "
-              f"({arguments.growth[1]} over {arguments.growth[0]})")
-        print(f"  {'with the ECO growth':<28} {(cell_area + growth_area + memory_area) / available * 100:8.2f} %  "
-              f"(reported; the target is a starting figure)")
     if utilization > target:
         print(f"FAIL utilization {arguments.level}: {utilization * 100:.2f}% over the starting target of {target * 100:.0f}%")
         return 1

@@ -22,15 +22,6 @@ def hand_off_files(build):
         files += [(level, f"sdc {mode}", f"constraints/{level}.{mode}.sdc") for mode in MODES]
         files.append((level, "sdc views", f"{views}/{level}.sdc"))
 
-    # Release 1.1: the ECO of the top, with the constraints of release 1.0.
-    views = f"{build}/eco/views"
-    files.append(("eco", "gds", f"{build}/eco/final/final.gds"))
-    files.append(("eco", "lef", f"{views}/pcr_top.lef"))
-    files += [("eco", f"lib {corner}", f"{views}/pcr_top_{corner}.lib") for corner in CORNERS]
-    files.append(("eco", "netlist", f"{views}/pcr_top.v"))
-    files += [("eco", f"spef {corner}", f"{views}/pcr_top_{corner}.spef") for corner in CORNERS]
-    files += [("eco", f"sdc {mode}", f"constraints/pcr_top.{mode}.sdc") for mode in MODES]
-    files.append(("eco", "sdc views", f"{views}/pcr_top.sdc"))
     return files
 
 
@@ -65,8 +56,7 @@ def main():
         print(f"FAIL manifest: {len(missing)} of {len(files)} files missing, no manifest written")
         return 1
 
-    # The top's GDS is the merged one: its own layout with the slices', the cells' and the SRAMs'. The level eco is
-    # the top of release 1.1, and pcr_top that of release 1.0.
+    # The top's GDS is the merged one: its own layout with the slices', the cells' and the SRAMs'.
     lines = [f"Release manifest written by make manifest (scripts/manifest.py) from the build of commit {commit()}.", ""]
     lines.append(f"{'level':<10} {'kind':<10} {'bytes':>10}  {'sha256':<64}  path")
     for level, kind, path in files:
