@@ -50,4 +50,9 @@ set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 report_power -instances $memories -digits 6 > [file rootname $report_file].memories
 report_power -highest_power_instances 20 -digits 6 > [file rootname $report_file].highest
 report_activity_annotation > [file rootname $report_file].annotation
+
+# POWER BY INSTANCE
+# Every leaf cell, for the grouping by unit and by regional gate.
+set leaves [get_cells -hierarchical -filter "is_hierarchical == false"]
+report_power -instances $leaves -digits 9 > [file rootname $report_file].instances
 puts "power: [llength $memories] memories, window $::env(CHECK_BEGIN_NS) to $::env(CHECK_END_NS) ns"
