@@ -508,8 +508,9 @@ branch.
      - 5.1
    * - Planned common target latency (estimate)
      - about 4.2
-   * - Slice insertion from its clock port (budget for the slice tree)
-     - 1.5
+   * - Slice insertion from its clock port (budget for the slice tree, local
+       gates included)
+     - 1.7
    * - Skew inside a slice
      - 0.35
    * - Skew between the top's branch ends and top registers
