@@ -18,8 +18,13 @@ foreach view $::env(BLOCK_LIBS) {
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
-# Scan flops are swapped in after the floorplan, and the gates only come from the RTL.
-set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+# Scan flops are swapped in after the floorplan.
+set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold}
+
+# LOCAL CLOCK GATES
+# Every register enable becomes a scan-enabled latch gate of at most eight registers, the cell's fanout limit.
+# The test enable comes out tied low, and the scan swap connects it to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # REGISTERS
 # Keep every register of the RTL, constant and duplicate ones too, so the netlist pairs with the RTL by name.
