@@ -10,6 +10,7 @@ set block_clock_pin core_clk
 set core_port core_clk
 set other_ports {tap_a_clk tap_b_clk pclk}
 set regional_pattern u_clkctl.*         ;# the six regional gates, and the only core logic outside them
+set local_limit 1                      ;# local gates on the path of any one sink
 
 # LIMITS
 # The top holds the specification's clock targets, partitions included. The slice is held to its share of
@@ -21,7 +22,7 @@ set limits {
     tap_b {insertion 2.7 skew 0.5}
   }
   pcr_slice {
-    core  {insertion 1.5 skew 0.35}
+    core  {insertion 1.7 skew 0.35}
   }
 }
 
@@ -135,17 +136,31 @@ foreach inst [$block getInsts] {
 # STRUCTURE
 # At the top every core sink but those of pcr_clkctl passes exactly one regional gate, and no sink of another
 # clock passes one. Inside the slice every sink hangs on the slice clock port.
+# Any other gate is a local gate: the RTL's tap, entry and APB gates and those that synthesis infers for register
+# enables. A sink passes at most one of them, beside its regional gate.
 set count {}
 set behind {}
 set regional_gates {}
+set local_gates {}
+set behind_local {}
 foreach sink $sinks {
   lassign $sink inst iterm kind
   set name [$inst getName]
   lassign [trace_net [$iterm getNet]] root gates
   dict incr count "$root $kind"
   set regional [lmap gate $gates {expr {[string match $regional_pattern $gate] ? $gate : [continue]}}]
+  set local [lmap gate $gates {expr {[string match $regional_pattern $gate] ? [continue] : $gate}}]
   foreach gate $regional {
     dict set regional_gates $gate 1
+  }
+  foreach gate $local {
+    dict set local_gates $gate 1
+  }
+  if {[llength $local] > 0} {
+    dict incr behind_local "$root $kind"
+  }
+  if {[llength $local] > $local_limit} {
+    fail "$name passes [llength $local] local gates ($local)"
   }
   if {$root ne $core_port && $root ni $other_ports} {
     fail "$name/[[$iterm getMTerm] getName] is clocked through $root"
@@ -180,6 +195,10 @@ say "clock sinks of $level ($stage, [llength $sinks] sinks)"
 foreach key [lsort [dict keys $count]] {
   say [format "  %-40s %6d" $key [dict get $count $key]]
 }
+say "local gates: [dict size $local_gates], with the sinks behind them"
+foreach key [lsort [dict keys $behind_local]] {
+  say [format "  %-40s %6d" $key [dict get $behind_local $key]]
+}
 if {$level eq "pcr_top"} {
   say "core sinks by regional gate"
   foreach key [lsort [dict keys $behind]] {
@@ -196,6 +215,42 @@ if {$level eq "pcr_top"} {
     }
   }
 }
+# TEST ENABLES
+# In shift every gate must pass the clock, so each test enable comes from a scan port through buffers and an
+# even number of inverters.
+proc test_source {net inverted} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [expr {$inverted ? "[$bterm getName] inverted" : [$bterm getName]}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        return [test_source [[$inst findITerm A] getNet] $inverted]
+      }
+      if {[regexp {^sg13g2_inv} $master]} {
+        return [test_source [[$inst findITerm A] getNet] [expr {!$inverted}]]
+      }
+      return "$master [$inst getName]"
+    }
+  }
+  return "no driver"
+}
+set test_ports {scan_en scan_mode}
+foreach inst [$block getInsts] {
+  if {![regexp $gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set source [expr {$test_enable eq "NULL" || [$test_enable getNet] eq "NULL" ? "no test enable" : [test_source [$test_enable getNet] 0]}]
+  if {$source ni $test_ports} {
+    fail "gate [$inst getName] takes its test enable from $source"
+  }
+}
+
 set structure_failures [llength $failures]
 say "structure: [expr {$structure_failures ? "FAIL, $structure_failures faults" : "pass"}]"
 

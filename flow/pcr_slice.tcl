@@ -43,7 +43,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
   sg13g2_fill_* sg13g2_decap_*}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
-set tree_max_skew 0.20                ;# of the slice's 0.35 ns, the rest kept for routing and extraction
+set tree_max_skew 0.12                ;# of the slice's 0.35 ns: the local gates add their own delay behind it, and routing and derates add more
 set bank_skew_limit 0.10              ;# bank clock pins against the registers' mean
 set tree_setup_margin 0.05
 set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner

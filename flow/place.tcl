@@ -40,9 +40,28 @@ step placement
 # Timing-driven placement pulls the registers of a bank's read data towards the compare logic, which can lie on the
 # far side of the bank, and the memory's read path then pays for a buffer and a slow edge. Every register that a
 # bank data output loads goes back beside its pin on the band side, in two rows, and is legalized with the rest.
+# Placement's repair may already have put a buffer between a data output and its register, which hides the
+# register from the move: such buffers are taken out first.
 if {[info exists bank_reach]} {
   set block [ord::get_db_block]
   set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set between {}
+  foreach bank [instances_of $bank_master $bank_pattern] {
+    foreach iterm [$bank getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          lappend between [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  if {[llength $between] > 0} {
+    remove_buffers {*}$between
+  }
+  puts "buffers taken out between bank outputs and registers: [llength $between]"
   set moved 0
   foreach bank [instances_of $bank_master $bank_pattern] {
     set box [$bank getBBox]

@@ -38,3 +38,30 @@ if {[llength $left] > 0} {
   error "flops without a scan twin remain: [lrange $left 0 9]"
 }
 puts "scan_replace: $swapped flops now scan flops"
+
+# LOCAL CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low, which would stop their registers in shift. Each
+# gate whose SCE sits on a tie cell's net takes the scan enable instead; the RTL's own gates keep their test enable.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] has no test enable"
+  }
+  set tied 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan_replace: $opened local clock gates take the scan enable"
