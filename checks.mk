@@ -10,10 +10,10 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-.PHONY: check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+.PHONY: check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-abstract checks manifest
 
-CHECK_TARGETS := check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+CHECK_TARGETS := check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-abstract
 
 checks: $(CHECK_TARGETS)
@@ -100,6 +100,24 @@ check-xprop:
 	$(call xprop_run,rtl,$(XPROP_RTL),simulate,+judge_scan_out)
 	$(call xprop_run,netlist,$(SLICE_NETLIST) $(TOP_NETLIST),simulate_netlist,)
 	@echo "PASS check-xprop: no control output unknown after reset, RTL and netlist ($(SLICE_NETLIST) $(TOP_NETLIST))"
+
+# ALARM COUNT
+# ALARMS counted on the register block alone, across the carry into its upper half and the wrap at 2^32, which no
+# run of the top-level testbench reaches. ALARM_RTL can name a copy of the register block.
+ALARM_DIR := $(CHECK_DIR)/alarm_count
+ALARM_RTL ?= rtl/pcr_regs.sv
+
+check-alarm-count:
+	@mkdir -p $(ALARM_DIR)
+	@printf '%s\n' rtl/pcr_pkg.sv rtl/pcr_sync.sv rtl/pcr_regs_counter.sv $(ALARM_RTL) tb/alarm_count_tb.sv \
+		> $(ALARM_DIR)/files.f
+	@$(call simulate,alarm_count_tb,$(ALARM_DIR)/files.f,,$(ALARM_DIR)/sim.log); \
+	status=$$?; \
+	tail -n 2 $(ALARM_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^ALARM COUNT PASS" $(ALARM_DIR)/sim.log; then \
+		echo "FAIL check-alarm-count: see $(ALARM_DIR)/sim.log"; exit 1; \
+	fi; \
+	echo "PASS check-alarm-count: ALARMS counts past 65,535 and wraps at 2^32"
 
 # CLOCK STRUCTURE AND LATENCY
 # CLOCK_FAULT names a script that edits each database in memory before it is checked.

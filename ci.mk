@@ -62,6 +62,7 @@ ci-model:
 ci-bench:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_bench,--only lock$(comma)design$(comma)bench)
 	$(call signoff_run,signoff/pcr_top.toml,top_bench,--only lock$(comma)design$(comma)bench)
+	$(MAKE) --no-print-directory check-alarm-count
 
 ci-coverage:
 	$(call signoff_run,signoff/pcr_slice.toml,slice_coverage,--only coverage)
