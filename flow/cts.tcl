@@ -29,26 +29,49 @@ read_tree_constraints
 estimate_parasitics -placement
 
 # BANK CLOCK PINS
-# The tree builder hangs the four bank clock pins on short branches of their own, 0.15 to 0.2 ns ahead of the
-# registers at the slow corner. A small buffer goes in front of each bank pin that is still early there by more
-# than a quarter of its limit, because routing has moved bank pins by up to 0.06 ns against the registers.
-# The branch scales less with the corner than the register tree, so the fast corner is checked at the end of
+# The tree builder lands the four bank clock pins near the registers' mean, but the registers come out about
+# 0.07 ns earlier once routed and extracted while the banks stay, which left two banks 0.11 ns late. So the banks
+# aim at the mean less that drift. A bank that is late by more than its limit moves up to the net that feeds its
+# clock buffer, one level earlier, and a buffer left without a load goes; a level is about 0.2 ns, and the routed
+# wires of the higher nets came out up to 0.12 ns faster again, so only a bank this late is moved. A bank that is
+# early by more than half its limit gets a small buffer in front of it. The fast corner is checked at the end of
 # the stage.
 lassign [clock_sinks] registers banks
-foreach round {1 2 3} {
-  set mean [mean_arrival $registers slow]
-  set buffered 0
+foreach round {1 2 3 4} {
+  set target [expr {[mean_arrival $registers slow] - $bank_route_drift}]
+  set changed 0
   foreach pin $banks {
-    if {$mean - [clock_arrival $pin slow] > $bank_skew_limit / 4} {
-      set name [string map {. _} [get_property [$pin instance] full_name]]_clock
+    set off [expr {[clock_arrival $pin slow] - $target}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$off > $bank_skew_limit} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set feed [[$driver findITerm A] getNet]
+      set left [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $feed
+      if {[llength [$left getITerms]] == 1} {
+        remove_buffers [$driver getName]
+      }
+      incr changed
+    } elseif {$off < -$bank_skew_limit / 2} {
+      set name [string map {. _} [get_property [$pin instance] full_name]]_clock$round
       insert_buffer -buffer_cell $bank_clock_buffer -load_pins $pin -buffer_name $name -net_name $name
-      incr buffered
+      incr changed
     }
   }
-  if {$buffered == 0} {
+  if {$changed == 0} {
     break
   }
   estimate_parasitics -placement
+  puts [format "bank clock pins, round %d: %d changed" $round $changed]
 }
 step bank_clock_pins
 report_stage $dir tree
@@ -75,8 +98,9 @@ step detailed_placement
 estimate_parasitics -placement
 report_stage $dir cts
 report_corners $dir cts
+# The banks stand early here by the drift that routing takes back; the finish stage checks them routed.
 set bank_skew [write_clock_record $dir/cts.clock]
-if {$bank_skew > $bank_skew_limit} {
+if {$bank_skew > $bank_skew_limit + $bank_route_drift} {
   error [format "a bank clock pin lies %.3f ns from the registers' mean" $bank_skew]
 }
 write_db $dir/cts.odb

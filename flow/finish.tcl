@@ -28,5 +28,12 @@ write_spef $dir/final.spef
 read_spef $dir/final.spef
 report_stage $dir final
 report_corners $dir final
-write_clock_record $dir/final.clock
+set bank_skew [write_clock_record $dir/final.clock]
 step extracted_timing
+
+# BANK CLOCK PINS, ROUTED
+# The tree stage aims the banks at the registers' mean less the drift that routing brings; this is the check
+# of where they landed.
+if {[info exists bank_skew_limit] && $bank_skew > $bank_skew_limit} {
+  error [format "a bank clock pin lies %.3f ns from the routed registers' mean" $bank_skew]
+}

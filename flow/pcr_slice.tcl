@@ -45,7 +45,10 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
 set tree_max_skew 0.12                ;# of the slice's 0.35 ns: the local gates add their own delay behind it, and routing and derates add more
 set bank_skew_limit 0.10              ;# bank clock pins against the registers' mean
+set bank_route_drift 0.07             ;# registers' clock, placed estimate less extracted (slice, release 1.2)
 set tree_setup_margin 0.05
+set extracted_cap_factors {slow 1.12 fast 0.88}   ;# sign-off's corners of the nominal extraction rules
+set routed_hold_margin 0.0            ;# the repair pads narrow ends for coupling by itself on extracted routes
 set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
 set bank_clock_buffer sg13g2_buf_1
 
@@ -54,7 +57,9 @@ set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set electrical_margin 20              ;# percent of the slew and load limits kept in hand
-set route_setup_floor -0.10           ;# worst setup slack at global route that detailed routing starts from
+set max_wire_length 400              ;# um; longer wires are buffered at placement (0.25 pF from a scan flop cost 1.45 ns)
+set area_per_period 20                ;# repairs may buy 1% of the period with 20% of area: the slice has room (166% of its cells free)
+set route_setup_floor -0.25           ;# worst setup slack at global route that detailed routing starts from; the four-bank compare reads 0.2 to 0.3 ns worse there than extracted
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

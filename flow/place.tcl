@@ -94,8 +94,14 @@ if {[info exists bank_reach]} {
 # REPAIR
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in this mode, so its tree is only built with -case_ports.
-repair_design -case_ports
+# scan_en is held by case analysis in this mode, so its tree is only built with -case_ports. Where the level
+# sets a longest wire, longer ones are buffered whatever their slack: the timing repairs later leave a register
+# driving a millimetre of wire into the slice's compare, since its slack alone does not pay for the buffers.
+if {[info exists max_wire_length]} {
+  repair_design -case_ports -max_wire_length $max_wire_length
+} else {
+  repair_design -case_ports
+}
 step repair_design
 detailed_placement
 step detailed_placement

@@ -19,6 +19,13 @@ global_connect
 check_antennas -report_file $dir/groute_antennas.rpt
 step antennas
 
+# REPAIR TRADE-OFF
+# By default the repair stops where 1% of the period costs more than about 2% of area, which left the four-bank
+# compare 0.37 ns short at sign-off's slow corner while the slice had more free room than cells.
+if {[info exists area_per_period]} {
+  set_opt_config -area_per_period $area_per_period
+}
+
 # REPAIR AT GLOBAL ROUTE
 # Routed clock wires take about 0.1 ns of hold from the placement estimate at the fast corner, so hold is
 # repaired again on the global routes with the same margin. Loads are held below the limits with a margin,
@@ -123,6 +130,27 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[electrical_eco $round] == 0} break
 }
 step electrical_eco
+
+# TIMING ON SIGN-OFF'S EXTRACTION
+# The four-bank compare runs from the read data registers beside the bank pins across the logic band, on wires
+# of 0.2 to 0.3 pF, and met setup by 0.08 ns on the nominal extraction but missed by 0.2 ns at sign-off's slow
+# corner. Setup and then hold are repaired once more on copies of the extraction scaled to sign-off's corners,
+# in ECO rounds.
+source flow/routed_eco.tcl
+extract_for_timing
+foreach round {1 2 3} {
+  if {[timing_eco setup $::tree_setup_margin $round] == 0} {
+    break
+  }
+}
+step setup_eco
+foreach round {1 2 3} {
+  if {[timing_eco hold $::routed_hold_margin $round] == 0} {
+    break
+  }
+}
+report_corners $dir routed
+step hold_eco
 
 # RESULTS
 check_antennas -report_file $dir/route_antennas.rpt

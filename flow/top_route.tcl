@@ -124,17 +124,7 @@ step detailed_route
 # drop gate's branch up to 0.27 ns faster, so the core branches and the tap and APB gates are balanced once more on
 # the extracted wires. The pads are routed as an ECO: every other cell is locked while the pads are legalized,
 # and the nets that they split are routed again.
-# The kit's extraction rules hold one nominal model. Sign-off times its slow corner with that model's
-# capacitance raised 12% and its fast corner with it lowered 12%, so each corner here reads a copy scaled the
-# same way, and the repairs on extracted routes see the loads that sign-off will see.
-proc extract_for_timing {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::dir/balance.spef
-  foreach {corner_name factor} $::extracted_cap_factors {
-    exec python3 scripts/scale_spef.py $::dir/balance.spef $factor $::dir/balance_$corner_name.spef
-    read_spef -corner $corner_name $::dir/balance_$corner_name.spef
-  }
-}
+source flow/routed_eco.tcl
 extract_for_timing
 write_trunk_report $dir/routed_first_trunk.rpt
 foreach round {1 2} {
@@ -175,66 +165,6 @@ foreach round {1 2} {
 write_trunk_report $dir/routed_trunk.rpt
 step routed_clock_balance
 
-# HOLD ON EXTRACTED ROUTES
-# The pads in front of the tap gates come after the last hold repair, and left a scan hop between two tap_b
-# gates with 0.03 ns of hold at sign-off's fast corner. Hold is repaired once more on the extracted routes as an
-# ECO, in rounds until a round changes nothing: the cells that the repair adds or resizes are legalized with
-# every other cell locked, and the nets on their pins are routed again. On extracted routes the repair pads the
-# ends that meet hold narrowly for coupling by itself, so it gets no margin here: the stage's 0.10 ns on top
-# took 3,800 buffers, against 81 without.
-proc timing_eco {check margin round} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_route -start_incremental
-  repair_timing -$check -${check}_margin $margin
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend touched $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend touched $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets [dict create]
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "$check ECO round $round: [llength $touched] cells added or resized, [dict size $nets] nets routed again"
-  global_route -end_incremental
-  if {[dict size $nets] == 0} {
-    return 0
-  }
-  detailed_route \
-    -output_drc $::dir/route_drc.rpt \
-    -bottom_routing_layer $::min_routing_layer \
-    -top_routing_layer $::max_routing_layer
-  extract_for_timing
-  return [dict size $nets]
-}
 # SETUP ON EXTRACTED ROUTES
 # The register read multiplexer of u_regs runs long nets from weak cells, and met setup by 0.3 ns on the nominal
 # extraction but missed by 0.2 ns at sign-off's slow corner. With the scaled copies read above, setup is
@@ -246,6 +176,13 @@ foreach round {1 2 3} {
 }
 step setup_eco
 
+# HOLD ON EXTRACTED ROUTES
+# The pads in front of the tap gates come after the last hold repair, and left a scan hop between two tap_b
+# gates with 0.03 ns of hold at sign-off's fast corner. Hold is repaired once more on the extracted routes as an
+# ECO, in rounds until a round changes nothing: the cells that the repair adds or resizes are legalized with
+# every other cell locked, and the nets on their pins are routed again. On extracted routes the repair pads the
+# ends that meet hold narrowly for coupling by itself, so it gets no margin here: the stage's 0.10 ns on top
+# took 3,800 buffers, against 81 without.
 foreach round {1 2 3} {
   if {[timing_eco hold $::routed_hold_margin $round] == 0} {
     break
