@@ -10,7 +10,7 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-.PHONY: check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+.PHONY: check-alarm-count power-groups check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-abstract checks manifest
 
 CHECK_TARGETS := check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
@@ -207,6 +207,25 @@ check-power:
 	python3 scripts/check_power.py judge --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt \
 		--estimate "$(POWER_ESTIMATE)" | tee $(POWER_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
 	@rm -f $(POWER_DIR)/workload.vcd
+
+# POWER BY GROUP
+# The power of the last check-power run split by level, kind, unit, regional gate and register group, with each
+# group's clock and change duties and its local gate's open duty, from the same workload run simulated again.
+# The testbench reads its cases from tests/, so it runs from the project's root.
+power-groups: SHELL := /bin/bash
+power-groups:
+	$(call need,power-groups,$(POWER_DIR)/load.instances $(POWER_DIR)/idle.instances $(POWER_DIR)/files.f \
+		$(POWER_DIR)/pcr_top.v $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/sim.log)
+	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/groups.vcd,$(POWER_DIR)/groups_sim.log) \
+		|| { grep -v warning $(POWER_DIR)/groups_sim.log | tail -n 20; echo "FAIL power-groups: the workload run failed"; exit 1; }
+	@grep -q "^BENCH PASS" $(POWER_DIR)/groups_sim.log || { echo "FAIL power-groups: the workload run did not pass"; exit 1; }
+	@windows=$$(python3 scripts/check_power.py windows --log $(POWER_DIR)/groups_sim.log) || { echo "$$windows"; exit 1; }; \
+	set -- $$windows; \
+	python3 scripts/power_groups.py --load $(POWER_DIR)/load.instances --idle $(POWER_DIR)/idle.instances \
+		--top-netlist $(POWER_DIR)/pcr_top.v --slice-netlist $(POWER_DIR)/pcr_slice.v \
+		--vcd $(POWER_DIR)/groups.vcd --scope pcr_tb/dut --window $$1 $$2 --output $(POWER_DIR)/groups.txt; \
+	status=$$?; rm -f $(POWER_DIR)/groups.vcd; exit $$status
+	@echo "power groups: $(POWER_DIR)/groups.txt"
 
 # TRUNK REPORT
 # The routed top's clock latency at every regional gate, slice clock port and SRAM clock pin at slow and fast,

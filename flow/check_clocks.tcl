@@ -216,8 +216,8 @@ if {$level eq "pcr_top"} {
   }
 }
 # TEST ENABLES
-# In shift every gate must pass the clock, so each test enable comes from a scan port through buffers and an
-# even number of inverters.
+# In shift every gate must pass the clock, so each test enable comes from scan_en through buffers and an even
+# number of inverters. scan_mode would also open it in capture, where its registers must keep their values.
 proc test_source {net inverted} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -239,7 +239,7 @@ proc test_source {net inverted} {
   }
   return "no driver"
 }
-set test_ports {scan_en scan_mode}
+set test_ports {scan_en}
 foreach inst [$block getInsts] {
   if {![regexp $gate_masters [[$inst getMaster] getName]]} {
     continue
@@ -277,7 +277,7 @@ if {$measure_latency} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $build/final/final.spef
+  read_scaled_spef $build/final/final.spef [file dirname $report_file]/spef_$level
   set raw [open [file rootname $report_file].latency w]
   foreach corner_name {slow fast} {
     with_output_to_variable text [list report_clock_latency -scenes $corner_name -include_internal_latency -digits 3]

@@ -28,13 +28,11 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The extraction rules hold one nominal model, so both corners read the same files.
+set spef_dir [file dirname $report_file]/spef
 if {$::env(CHECK_TOP_SPEF) ne ""} {
-  read_spef $::env(CHECK_TOP_SPEF)
+  read_scaled_spef $::env(CHECK_TOP_SPEF) $spef_dir
 }
-foreach slice $slices {
-  read_spef -path $slice $::env(CHECK_SLICE_SPEF)
-}
+read_scaled_spef $::env(CHECK_SLICE_SPEF) $spef_dir $slices
 report_parasitic_annotation > [file rootname $report_file].annotation
 
 # SLACK

@@ -67,3 +67,22 @@ proc microns {value} {
 proc snap {value pitch} {
   return [expr {round(floor($value / $pitch + 1e-6) * $pitch * 1000) / 1000.0}]
 }
+
+# PARASITICS AT SIGN-OFF'S CORNERS
+# The kit's extraction rules hold one nominal model, and sign-off times its slow corner with the capacitance
+# raised 12% and its fast corner with it lowered 12%. Own checks read copies scaled the same way, one per corner,
+# written into the given folder. With a list of paths the copy is read under each of them.
+proc read_scaled_spef {spef work {paths {""}}} {
+  file mkdir $work
+  foreach {corner_name factor} $::extracted_cap_factors {
+    set copy $work/[file rootname [file tail $spef]]_$corner_name.spef
+    exec python3 scripts/scale_spef.py $spef $factor $copy
+    foreach path $paths {
+      if {$path eq ""} {
+        read_spef -corner $corner_name $copy
+      } else {
+        read_spef -corner $corner_name -path $path $copy
+      }
+    }
+  }
+}

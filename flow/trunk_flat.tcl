@@ -25,10 +25,9 @@ link_design -hier pcr_top
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_TOP_SPEF)
-foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
-  read_spef -path $slice $::env(CHECK_SLICE_SPEF)
-}
+set spef_dir [file dirname $::env(CHECK_REPORT)]/spef
+read_scaled_spef $::env(CHECK_TOP_SPEF) $spef_dir
+read_scaled_spef $::env(CHECK_SLICE_SPEF) $spef_dir {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
 
 # SRAM CLOCK PINS
 # Early and late arrival of the core clock's rising edge at every SRAM clock pin, and the mean of the top's

@@ -10,7 +10,7 @@ foreach corner_name $repair_corners {
   }
 }
 open_stage $build/final/final.odb
-read_spef $build/final/final.spef
+read_scaled_spef $build/final/final.spef [file dirname $report_file]/spef
 set block [ord::get_db_block]
 
 # TRUNK
