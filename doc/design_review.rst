@@ -11,7 +11,8 @@ gave DR-1 to DR-12, and a second pass over the fixed plan gave R2-1 to R2-6.
 Every finding led to a fix in the plan, and the fixes are written into the
 specification and the interface specification. The release 1.1 change (the
 delay alarm, made as an ECO on the routed top) was reviewed in the same way
-before the ECO was written, and gave ECO-1 to ECO-4.
+before the ECO was written, and gave ECO-1 to ECO-4. The power plan of release
+1.2 was reviewed before its flow changes landed, and gave PWR-1 to PWR-5.
 
 The last column names the testbench run (``+test=NAME`` of the top-level
 testbench) or the physical run or check that covers the finding, and its
@@ -284,4 +285,86 @@ new flops belong in a core chain.
        (``presetn`` alone between alarm accesses) and reset_pclk pass in the ECO's
        bench and gate-level simulation (run r06). No simulation reaches the
        race itself, since the benches have no cell delays
+
+
+Release 1.2 power plan
+----------------------
+
+The review took the requirements, the specification and the power plan, and
+worked through the local gates' latches while the slice clock is stopped, at
+power-up and across resets, the test enables in shift and capture, the
+gating checks, the trunk and the slice's insertion and skew, hold behind the
+gates and the plan's own figures. It read the RTL, the flow scripts and the
+synthesized and routed netlists and reports of the gated slice as they stood
+then. A unit testbench of its own ran the slice's RTL and its synthesized and
+routed netlists side by side behind a regional gate (18,000 cycles a run at
+3%, 30% and 90% load, resets in mid-traffic, bucket changes and 10,590
+cycles with the slice clock stopped) and found no difference; with one gate's
+enable forced to 1 it found 17,839. It found no lost or extra edge, no gate
+closed in shift, and no gating check missed. It did not cover the top's flat
+timing with the gated slice, shift-mode timing reports, the rebuilt top's
+trunk, ATPG capture or timed simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - PWR-1 The bank clock pins drift late after routing
+     - In the routed gated slice the registers' mean is 1.391 ns at slow and
+       banks 0 and 1 arrive at 1.504 and 1.503 ns (+0.113 and +0.111), over
+       the 0.1 ns macro share. The tree stage checks them only with placement
+       parasitics (+0.04 to +0.056), routing moves the registers 0.07 ns
+       earlier, and the stage could only delay an early bank
+     - serious
+     - The tree stage aims the banks at the registers' mean less 0.07 ns and
+       moves a late bank one tree level up; the finish stage fails when a
+       routed bank lies more than 0.1 ns from the registers' mean
+     - The finish stage of the rebuilt slice: banks within 0.099 ns of the
+       routed registers' mean at slow. The trunk report of the rebuilt top:
+       all 22 SRAM clock pins within 0.097 ns of the register target at
+       sign-off's slow corner (run r10)
+   * - PWR-2 The gating check costs more than the plan says
+     - The tree builder puts a buffer under almost every local gate (2,353 of
+       the 2,364 gated flops), so a gate's clock pin is about 0.78 ns ahead
+       of its registers, not 0.1 ns. On the plan's 0.17 ns of synthesis slack
+       that would miss by about 0.5 ns
+     - minor
+     - The plan budgets the check as gate plus leaf buffer and quotes the
+       routed slack
+     - Sign-off ``slack`` at slow includes the gating checks; the worst gating
+       slack of the slice was +0.87 ns at slow when reviewed. In the rebuilt slice the worst gating check has +1.05 ns of setup at slow and +0.34 ns of hold at fast (run r10)
+   * - PWR-3 The estimate does not reach the target
+     - 68.510 mW less the estimated 13 mW is 55.5 mW, over 54.8 mW, so the
+       plan's "just inside" and its reason for leaving the top ungated did
+       not follow from its own figures
+     - minor
+     - The plan's arithmetic is corrected, and the decision on the top rests
+       on the measured figure
+     - ``make check-power``: 50.079 mW at full load with the gated slice
+       in the first trial, 49.940 mW with both levels rebuilt (run r10)
+   * - PWR-4 The plan's counts do not add up
+     - The gated groups listed sum to 2,354 bits against 2,364 (the queue's
+       indices were left out), ungated registers are 851 not 855, the queue
+       entries are a third of the flops not a quarter, the dispatcher's
+       request registers are given as 430 and 284 bits, and the result port
+       registers are gated though the plan says the ports stay ungated
+     - minor
+     - The figures are corrected, and the plan says that the result port
+       registers are gated (their clock to output is unchanged)
+     - Document only. Sign-off's port budgets time the gated port registers
+   * - PWR-5 A local gate on ``scan_mode`` passes the clocks check
+     - The plan says the regional gates take ``scan_mode`` (they take
+       ``scan_en``), and the clocks check accepted either port. A local gate
+       on ``scan_mode`` shifts correctly but is forced open in capture, where
+       its registers would load every cycle
+     - minor
+     - The clocks check requires ``scan_en`` for every gate, and the plan is
+       corrected
+     - ``check-clocks``, which fails on the fault case
+       ``clocks/local_gate_on_scan_mode.tcl``. Passes on both rebuilt layouts (run r10)
 

@@ -1,15 +1,69 @@
 Azores-PCR integration notes
 ============================
 
-``pcr_top`` is handed to chip integration as a hard block of 4,620.96 x
-1,988.28 um. It holds four copies of the ``pcr_slice`` partition and 19 SRAMs,
-has 448 signal pins, and takes ``VDD`` and ``VSS`` on horizontal TopMetal2
-straps across the whole block. Its own signals are routed on Metal2 to
-TopMetal1, and its abstract obstructs every layer from Metal1 to TopMetal2 over
-the whole outline, so no chip-level signal crosses it. Release 1.1 is the
-block to integrate. It is release 1.0 with the delay alarm added by an ECO on
-the routed top, and has the same outline, pins, pin order, supplies, clocks and
-slices. Both releases are signed off, and the open items are listed at the end.
+``pcr_top`` is handed to chip integration as a hard block of 4,528.8 x
+1,969.38 um. It holds four copies of the ``pcr_slice`` partition, each
+1,098.72 x 1,508.22 um, and 19 SRAMs, has 448 signal pins, and takes ``VDD``
+and ``VSS`` on horizontal TopMetal2 straps across the whole block. Its own
+signals are routed on Metal2 to TopMetal1, and its abstract obstructs every
+layer from Metal1 to TopMetal2 over the whole outline, so no chip-level signal
+crosses it. Release 1.2 is the block to integrate. It has the function, ports
+and registers of release 1.1, rebuilt from the RTL with local clock gates
+inside the slice, on outlines derived again from the smaller cell area. Its
+sign-off figures are given in the release 1.2 record (run r11). How it
+differs from earlier releases and the open items are listed at the end.
+
+The slices sit side by side along the north edge, with the spine below them
+and the statistics SRAMs on its south edge. The outlines and placements are
+those of the floorplan settings of both levels
+(``build/pcr_top/floorplan/floorplan.settings`` and
+``build/pcr_slice/floorplan/floorplan.settings``), and the LEF abstracts in
+``views/`` carry the same outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 10 14 14
+
+   * - Instance
+     - Cell
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_slice_0``
+     - ``pcr_slice``
+     - R0
+     - 7.20 to 1,105.92
+     - 453.60 to 1,961.82
+   * - ``u_slice_1``
+     - ``pcr_slice``
+     - R0
+     - 1,145.76 to 2,244.48
+     - 453.60 to 1,961.82
+   * - ``u_slice_2``
+     - ``pcr_slice``
+     - R0
+     - 2,284.32 to 3,383.04
+     - 453.60 to 1,961.82
+   * - ``u_slice_3``
+     - ``pcr_slice``
+     - R0
+     - 3,422.88 to 4,521.60
+     - 453.60 to 1,961.82
+   * - ``u_stats.u_stats_ram_0.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - MX
+     - 2,225.28 to 2,910.77
+     - 7.56 to 227.33
+   * - ``u_stats.u_stats_ram_1.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - MX
+     - 2,950.56 to 3,636.05
+     - 7.56 to 227.33
+   * - ``u_stats.u_stats_ram_2.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - MX
+     - 3,675.84 to 4,361.33
+     - 7.56 to 227.33
 
 Pins
 ----
@@ -48,12 +102,12 @@ and north edges and y from the south edge on the west and east edges.
    * - south
      - ``scan_in[9:0]``
      - 10
-     - 220.80 to 2,309.76
+     - 220.80 to 2,263.68
      - Metal2, Metal4
    * - south
      - ``scan_out[9:0]``
      - 10
-     - 437.76 to 2,307.84
+     - 450.24 to 2,261.76
      - Metal2, Metal4
    * - west
      - ``core_clk``
@@ -63,77 +117,77 @@ and north edges and y from the south edge on the west and east edges.
    * - west
      - ``tap_b_tuser[56:0]``
      - 57
-     - 27.72 to 379.68
-     - Metal3
-   * - west
-     - ``tap_b_tdata[63:0]``
-     - 64
-     - 34.44 to 335.16
+     - 27.72 to 259.56
      - Metal3
    * - west
      - ``tap_a_tdata[63:0]``
      - 64
-     - 39.48 to 332.64
+     - 51.24 to 309.12
      - Metal3
    * - west
      - ``tap_a_tkeep[7:0]``
      - 8
-     - 52.08 to 328.44
-     - Metal3
-   * - west
-     - ``tap_b_tkeep[7:0]``
-     - 8
-     - 79.80 to 210.84
-     - Metal3
-   * - west
-     - ``tap_b_tlast``
-     - 1
-     - 169.68
-     - Metal3
-   * - west
-     - ``tap_a_rst_n``
-     - 1
-     - 190.68
-     - Metal3
-   * - west
-     - ``tap_a_tlast``
-     - 1
-     - 197.40
-     - Metal3
-   * - west
-     - ``tap_a_clk``
-     - 1
-     - 198.24
+     - 69.72 to 269.64
      - Metal3
    * - west
      - ``tap_a_tuser[56:0]``
      - 57
-     - 204.12 to 430.08
+     - 79.80 to 430.08
      - Metal3
    * - west
-     - ``scan_out[11:10]``
-     - 2
-     - 223.44 to 226.80
-     - Metal3
-   * - west
-     - ``tap_a_tvalid``
-     - 1
-     - 225.12
-     - Metal3
-   * - west
-     - ``tap_b_tvalid``
-     - 1
-     - 359.52
-     - Metal3
-   * - west
-     - ``tap_b_clk``
-     - 1
-     - 360.36
+     - ``tap_b_tdata[63:0]``
+     - 64
+     - 86.52 to 392.28
      - Metal3
    * - west
      - ``tap_b_rst_n``
      - 1
-     - 390.60
+     - 104.16
+     - Metal3
+   * - west
+     - ``tap_b_clk``
+     - 1
+     - 105.00
+     - Metal3
+   * - west
+     - ``tap_b_tkeep[7:0]``
+     - 8
+     - 112.56 to 352.80
+     - Metal3
+   * - west
+     - ``tap_b_tvalid``
+     - 1
+     - 124.32
+     - Metal3
+   * - west
+     - ``tap_a_tlast``
+     - 1
+     - 172.20
+     - Metal3
+   * - west
+     - ``tap_b_tlast``
+     - 1
+     - 225.96
+     - Metal3
+   * - west
+     - ``tap_a_tvalid``
+     - 1
+     - 231.84
+     - Metal3
+   * - west
+     - ``scan_out[11:10]``
+     - 2
+     - 251.16 to 252.84
+     - Metal3
+   * - west
+     - ``tap_a_clk``
+     - 1
+     - 265.44
+     - Metal3
+   * - west
+     - ``tap_a_rst_n``
+     - 1
+     - 266.28
      - Metal3
    * - west
      - ``scan_in[11:10]``
@@ -143,72 +197,72 @@ and north edges and y from the south edge on the west and east edges.
    * - north
      - ``apb_paddr[15:0]``
      - 16
-     - 1,129.92 to 1,167.36
+     - 1,108.80 to 1,145.28
      - Metal2, Metal4
    * - north
      - ``presetn``
      - 1
-     - 1,148.16
+     - 1,124.16
      - Metal4
-   * - north
-     - ``apb_pwdata[31:0]``
-     - 32
-     - 1,149.12 to 1,164.48
-     - Metal2, Metal4
-   * - north
-     - ``pclk``
-     - 1
-     - 1,158.72
-     - Metal2
    * - north
      - ``apb_pwrite``
      - 1
-     - 1,167.36
+     - 1,125.12
      - Metal4
+   * - north
+     - ``pclk``
+     - 1
+     - 1,125.12
+     - Metal2
+   * - north
+     - ``apb_pwdata[31:0]``
+     - 32
+     - 1,126.08 to 1,141.44
+     - Metal2, Metal4
    * - north
      - ``apb_penable``
      - 1
-     - 1,168.32
-     - Metal2
+     - 1,142.40
+     - Metal4
    * - north
      - ``apb_psel``
      - 1
-     - 1,168.32
-     - Metal4
-   * - north
-     - ``apb_pready``
-     - 1
-     - 2,291.52
-     - Metal4
-   * - north
-     - ``apb_pslverr``
-     - 1
-     - 2,291.52
+     - 1,142.40
      - Metal2
    * - north
      - ``scan_in[12]``
      - 1
-     - 2,292.48
+     - 2,245.44
      - Metal2
    * - north
      - ``scan_out[12]``
      - 1
-     - 2,292.48
+     - 2,247.36
+     - Metal2
+   * - north
+     - ``apb_pready``
+     - 1
+     - 2,268.48
      - Metal4
+   * - north
+     - ``apb_pslverr``
+     - 1
+     - 2,268.48
+     - Metal2
    * - north
      - ``apb_prdata[31:0]``
      - 32
-     - 2,293.44 to 2,329.92
+     - 2,269.44 to 2,283.84
      - Metal2, Metal4
    * - east
      - ``rec_tdata[63:0]``
      - 64
-     - 220.08 to 345.24
+     - 225.12 to 375.48
      - Metal3
    * - east
      - ``rec_tvalid``
      - 1
-     - 340.20
+     - 343.56
      - Metal3
 
 Every input is timed as driven by an ``sg13g2_buf_4`` and every output with
@@ -264,10 +318,11 @@ All four clocks are unrelated. The block has no PLL or divider of its own.
      - system APB clock
 
 The insertion from each clock pin to the block's registers is given below,
-earliest to latest, as each level's timing model holds it for a sharp edge at
-the pin. The chip's clock tree must balance its own sinks against these
-figures. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
--40 C.
+earliest to latest, as each level's timing model in ``views/`` holds it for a
+sharp edge at the pin (the minimum and maximum clock tree path arcs at the
+smallest input slew). The chip's clock tree must balance its own sinks
+against these figures. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C,
+fast 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -278,43 +333,54 @@ figures. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
      - Typical (ns)
      - Fast (ns)
    * - ``pcr_top`` ``core_clk``
-     - 3.95 to 4.20
-     - 2.52 to 2.69
-     - 1.73 to 1.86
+     - 4.37 to 4.58
+     - 2.78 to 2.94
+     - 1.90 to 2.02
    * - ``pcr_top`` ``tap_a_clk``
-     - 1.75 to 1.90
-     - 1.12 to 1.21
-     - 0.76 to 0.83
+     - 1.73 to 1.83
+     - 1.10 to 1.17
+     - 0.74 to 0.80
    * - ``pcr_top`` ``tap_b_clk``
-     - 1.78 to 1.94
-     - 1.14 to 1.23
-     - 0.77 to 0.84
+     - 2.05 to 2.17
+     - 1.31 to 1.39
+     - 0.88 to 0.94
    * - ``pcr_top`` ``pclk``
-     - 1.72 to 1.77
-     - 1.12 to 1.16
-     - 0.76 to 0.81
+     - 1.39 to 1.47
+     - 0.90 to 0.93
+     - 0.61 to 0.63
    * - ``pcr_slice`` ``core_clk``
-     - 1.03 to 1.19
-     - 0.66 to 0.78
-     - 0.45 to 0.56
+     - 1.27 to 1.44
+     - 0.82 to 0.94
+     - 0.57 to 0.65
 
-Inside the top the core clock reaches each slice's clock port 2.80 to 3.20 ns
-after ``core_clk`` at slow (1.23 to 1.38 ns at fast), early by the slice's own
+The figures below are from the project's checks of the routed layouts at
+sign-off's corners, which scale the capacitance of the nominal extraction by
+1.12 at slow and 0.88 at fast, with the early and late derates.
+
+Inside the top the core clock reaches each slice's clock port 3.03 to 3.40 ns
+after ``core_clk`` at slow (1.27 to 1.42 ns at fast), early by the slice's own
 insertion, so that the slice registers land near the top's register target of
-4.06 ns (1.77 ns at fast). On the routed layout the core insertion is at most
-4.41 ns against the limit of 5.1 ns, and the skew over all core sinks, slice
-registers included, is 0.60 ns with the early and late derates against the
-limit of 0.7 ns. The tap trees reach at most 2.19 ns (skew 0.35 ns) and
-2.08 ns (skew 0.34 ns) against 2.7 and 0.5 ns. The 22 clock pins of the 19
-SRAMs, timed flat with the slices, lie within 0.19 ns of the top's register
-target at slow and within 0.105 ns at fast, so they miss the budget of 0.1 ns
-as it is written. Banks 0 and 1 of ``u_slice_0`` are 0.19 ns late at slow,
-which is 0.086 ns inside the slice against its registers plus 0.11 ns for
-slice 0's branch against the top's registers, and banks 0 and 1 of
-``u_slice_1`` and ``u_slice_3`` are 0.10 to 0.11 ns late. The 0.1 ns macro
-share therefore holds per slice but not against the top's registers. The
-trunk report (``make trunk-report``) lists every figure by gate, port and SRAM
-clock pin.
+4.580 ns (1.905 ns at fast). These figures are from the trunk report
+(``make trunk-report``). The clocks check (``make check-clocks``) measures a
+core insertion of at most 4.867 ns against the limit of 5.1 ns, and a skew
+over all core sinks, slice registers included, of 0.575 ns at slow against
+the limit of 0.7 ns. The tap trees reach at most 2.158 ns (skew 0.314 ns) and
+2.413 ns (skew 0.353 ns) against 2.7 and 0.5 ns.
+
+Inside the slice the registers behind local gates are balanced against the
+ungated ones. The clocks check of the slice gives an insertion of 1.304 to
+1.633 ns at slow over its registers and bank clock pins, against the slice's
+budget of 1.7 ns, and a skew of 0.329 ns against its share of 0.35 ns. The
+slice's clock record (``build/pcr_slice/final/final.clock``, and
+``pcr_slice_slow.clock`` and ``pcr_slice_fast.clock`` beside its views) puts
+the four bank clock pins within 0.099 ns of the registers' mean at slow and
+0.036 ns at fast.
+
+The 22 clock pins of the 19 SRAMs, timed flat with the slices, lie within
+0.097 ns of the top's register target at slow and within 0.033 ns at fast,
+inside the budget of 0.1 ns. The latest is bank 1 of ``u_slice_3`` at slow.
+The trunk report lists every figure by gate, slice port, branch and SRAM clock
+pin at both corners.
 
 Spine ports between the levels
 ------------------------------
@@ -357,7 +423,9 @@ Resets and scan
 ``core_rst_n``, ``tap_a_rst_n``, ``tap_b_rst_n`` and ``presetn`` are active
 low, asserted asynchronously and released through a two-flop synchronizer in
 each domain that reads them. Each can be asserted alone. The slices receive the
-core reset already synchronized.
+core reset already synchronized. ``presetn`` reaches the bridge's core side
+through a two-flop synchronizer as well, so the core side is reset at the
+second core edge after ``presetn`` falls.
 
 Thirteen mux-D scan chains run from ``scan_in[12:0]`` to ``scan_out[12:0]``,
 one clock domain a chain:
@@ -377,7 +445,7 @@ one clock domain a chain:
    * - 8, 9
      - ``core_clk``
      - spine
-     - 1,811 each
+     - 1,862 each
    * - 10
      - ``tap_a_clk``
      - west end
@@ -394,12 +462,14 @@ one clock domain a chain:
 The top passes chains 0 to 7 straight to the slices' own scan ports. In
 functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In shift
 mode both are held at 1 and every clock runs at 40 ns. ``scan_en`` then opens
-every clock gate through its test enable and selects the scan input of every
-flop, and ``scan_mode`` bypasses the reset synchronizers. The tester launches
-and samples scan data a quarter period (10 ns) from its clock edge. The
-longest chain loads in about 84 us. The flow writes the chain order into
-``build/pcr_top/place/scan_chains.txt`` and
-``build/pcr_slice/place/scan_chains.txt``.
+every clock gate through its test enable, the slices' local gates included,
+and selects the scan input of every flop, and ``scan_mode`` bypasses the reset
+synchronizers. The tester launches and samples scan data a quarter period
+(10 ns) from its clock edge. The longest chain loads in about 84 us. The flow
+writes the chain order into ``build/pcr_top/place/scan_chains.txt`` and
+``build/pcr_slice/place/scan_chains.txt``, and the scan check
+(``make check-scan``) shifts every chain of the routed netlists at these
+lengths.
 
 Supplies and IR drop
 --------------------
@@ -411,9 +481,10 @@ north end), which the top joins from TopMetal2.
 
 Static IR drop is budgeted at 3% of the supply per rail for the block, 1.5%
 inside the top and 1.5% inside each slice, since the drops of the two levels
-add. The last sign-off run measured 0.124% in the top and 0.034% in the
-slice. The chip grid's own drop up to the TopMetal2 straps is outside this
-budget.
+add. The IR drop of the release 1.2 layouts is given in the release 1.2
+record (run r11). Sign-off measured 0.124% in the top of releases 1.0 and 1.1
+and 0.034% in their slice. The chip grid's drop up to the TopMetal2 straps is
+outside this budget.
 
 Regional clock gates
 --------------------
@@ -440,38 +511,60 @@ hold at fast.
      - Hold slack, fast (ns)
    * - front end
      - ``u_clkctl.fe_enable_q``
-     - 0.40 to 0.44
-     - 3.18
-     - 1.86
+     - 0.421 to 0.465
+     - 2.583
+     - 1.985
    * - slice 0
      - ``u_clkctl.slice_enable_q[0]``
-     - 0.39 to 0.44
-     - 2.91
-     - 1.93
+     - 0.392 to 0.433
+     - 2.386
+     - 2.030
    * - slice 1
      - ``u_clkctl.slice_enable_q[1]``
-     - 0.40 to 0.44
-     - 2.88
-     - 1.94
+     - 0.419 to 0.463
+     - 2.804
+     - 1.932
    * - slice 2
      - ``u_clkctl.slice_enable_q[2]``
-     - 0.38 to 0.42
-     - 3.21
-     - 1.84
+     - 0.414 to 0.457
+     - 2.644
+     - 1.970
    * - slice 3
      - ``u_clkctl.slice_enable_q[3]``
-     - 0.39 to 0.43
-     - 2.73
-     - 1.98
+     - 0.408 to 0.451
+     - 2.597
+     - 1.987
    * - statistics
      - ``u_clkctl.stats_enable_q``
-     - 0.40 to 0.45
-     - 2.77
-     - 1.96
+     - 0.425 to 0.470
+     - 2.104
+     - 2.091
 
 In shift mode ``scan_en`` forces every gate open, and all enables reset to 1.
-Idle standard-cell power is 4.4% of the sustained workload's (2.97 mW against
-67.77 mW at the typical corner), against the limit of 15%.
+
+Since release 1.2 each slice also has local gates of the same cell on its
+register enables, which synthesis infers from the RTL. There are 308 of them a
+slice, each a scan-enabled latch gate of at most eight registers, for 2,364 of
+the slice's 3,215 register bits. A local gate sits behind the slice's regional
+gate and is not one of the six, so every slice register still sits behind
+exactly one regional gate, and the chip sees the local gates only through the
+slice's insertion in the timing models. The test enable of every local gate is
+``scan_en``, so in shift every local gate is open and every flop of the slice
+chains is clocked. In capture ``scan_en`` is 0, and a local gate passes the
+capture edge only when its register's enable, computed from the shifted-in
+state, is 1, as in functional operation. Registers behind a closed gate keep
+their shifted-in values, and pattern generation must model the local gates as
+clock gates on those enables. Their clock-gating checks have at least +1.05 ns
+of setup at slow and +0.34 ns of hold at fast (run r10). The specification
+(section "Local clock gates") and the power plan ("Azores-PCR power plan")
+describe them.
+
+With the local gates the standard-cell power at the sustained workload is
+49.940 mW at the typical corner, and the SRAMs add 0.948 mW. Idle
+standard-cell power is 3.103 mW, 6.2% of the full-load figure against the
+limit of 15%. These figures are from the power check (``make check-power``).
+The split by level, unit, regional gate and register group is written by
+``make power-groups`` (run r10).
 
 Views and make targets
 ----------------------
@@ -497,10 +590,14 @@ command's ``rebuilt`` check requires the two to agree.
      - routed netlist, slices and SRAMs as instances
    * - ``build/LEVEL/views/LEVEL_CORNER.spef``
      - parasitics of the routed level, one nominal extraction for every
-       corner
+       corner. Sign-off and the project's checks scale its capacitance by
+       1.12 at slow and 0.88 at fast
    * - ``build/LEVEL/views/LEVEL.sdc``
      - the functional constraints the models were written with, without the
        driving cells
+   * - ``build/pcr_slice/views/pcr_slice_CORNER.clock``
+     - the slice's clock record, latency of its registers and bank clock
+       pins, read by the trunk report
    * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
      - the constraints of each mode
    * - ``build/pcr_top/final/final.gds``
@@ -514,7 +611,7 @@ command's ``rebuilt`` check requires the two to agree.
      - What it does
    * - ``make views-slice``, ``make views-top``
      - the abstract, timing models, netlist, parasitics and constraints of a
-       routed level
+       routed level (``make views`` for the level in ``LEVEL``)
    * - ``make gds-slice``, ``make gds-top``
      - the merged GDS of a level
    * - ``make check-abstract``
@@ -522,55 +619,87 @@ command's ``rebuilt`` check requires the two to agree.
        edge facing the spine, obstructions over Metal1 to Metal5, supply
        straps on TopMetal1, and no warning about the slice in the top's stage
        logs but the one on the unread ``scan_mode``
+   * - ``make check-clocks``
+     - one regional gate for every core sink, ``scan_en`` on every gate's
+       test enable, and insertion and skew of both levels at sign-off's
+       corners
    * - ``make trunk-report``
-     - latency at every regional gate, slice clock port and SRAM clock pin,
-       the enables' timing and the power figure of the routed top
+     - latency at every regional gate, slice clock port, branch and SRAM clock
+       pin at slow and fast, the enables' timing and the power figure of the
+       routed top
+   * - ``make check-power``
+     - standard-cell power of both levels at full load and in idle, typical
+       corner
+   * - ``make check-flat-timing``
+     - the top and all four slice copies in one timer session, both modes, at
+       sign-off's corners
    * - ``make manifest``
-     - path, size and SHA-256 of every hand-off file of both releases in
+     - path, size and SHA-256 of every hand-off file of both levels in
        ``build/release/manifest.txt``, failing when one is missing
-   * - ``make eco``
-     - the release 1.1 ECO on the routed top of release 1.0: patched copy of
-       the sources, synthesis, comparison, layout stage, GDS and views under
-       ``build/eco``
-   * - ``make checks-eco``
-     - every check of ``make checks`` on the release 1.1 layout, into
-       ``build/checks_eco``
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-For chip integration release 1.1 differs from release 1.0 in these points:
+Release 1.2 has the function of release 1.1. For chip integration it differs
+from release 1.1 in these points:
 
-- Record bit 43 is the alarm flag and switches, and it has timing arcs from
-  the core clock like bits 0 to 42. The registers ``DELAY_ALARM`` (0x034) and
-  ``ALARMS`` (0x0C0) answer without ``apb_pslverr``.
-- ``presetn`` resets the bridge's core side two core edges after it falls.
-- The views of the release 1.1 top are ``views/release_1_1/pcr_top.lef`` and
-  ``views/release_1_1/pcr_top_{slow,typ,fast}.lib`` (``make eco-views``).
-  The LEF differs from release 1.0's only in the antenna figures of
-  ``rec_tdata[43]``. The layout, netlist and parasitics are
-  ``build/eco/final/final.gds`` and ``build/eco/views/``, and the constraints
-  are those of release 1.0.
-- Clock latencies at the regional gates are unchanged, and at the slice clock
-  ports they move by at most 0.004 ns. The statistics branch has 100 more
-  sinks on new leaves, and its latest sink arrives 0.083 ns later at slow
-  (run r06).
+- The outline is 4,528.8 x 1,969.38 um (release 1.1 4,620.96 x 1,988.28 um),
+  and the slice's 1,098.72 x 1,508.22 um (1,121.76 x 1,538.46 um).
+- The 448 pins have the same names and edges, but new positions and a new
+  order along each edge, and 48 of them are on another layer.
+- The clock figures are new. The timing model of the top gives 4.37 to
+  4.58 ns of core insertion at slow (release 1.1 3.95 to 4.20 ns), the slice's
+  1.27 to 1.44 ns (1.03 to 1.19 ns), and every tap and ``pclk`` figure moved
+  as well. On the routed top the core insertion is at most 4.867 ns and the
+  skew over all core sinks 0.575 ns at sign-off's slow corner (release 1.1
+  4.41 and 0.574 ns on the nominal extraction), and the SRAM clock pins now
+  meet their 0.1 ns share.
+- Standard-cell power at full load is 49.940 mW (68.510 mW), and idle over
+  full is 6.2% (4.4%).
+
+Release 1.0 has the outline, pins and supplies of release 1.1, and nearly
+its clock figures. Its standard-cell power is 67.77 mW at full load and
+2.97 mW in idle. It differs from both later releases also in function:
+
+- Record bit 43 is always 0, and ``DELAY_ALARM`` (0x034) and ``ALARMS``
+  (0x0C0) are unmapped, so an access to either completes with
+  ``apb_pslverr``.
+- ``presetn`` resets the bridge's core side as soon as it falls, with no
+  synchronizer, so a fall close to the edge that writes a core register can
+  leave that register part written (review finding ECO-4).
+- Spine chains 8 and 9 are 1,811 flops each.
+
+Both are rebuilt from their commits. From a fresh clone of tag
+``release-1.0`` (e0899d5) or ``release-1.1`` (cd7d7a2) with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` builds and signs off that
+release (runs r05 and r07). Release 1.0's views are under ``views/`` at
+e0899d5. At cd7d7a2 release 1.1's top is built by the ECO flow of that commit
+on the routed release 1.0 top (``make eco``, ``make eco-views``), its views
+are under ``views/release_1_1/``, and its slice views are those of release 1.0
+under ``views/``. The ECO flow is not part of release 1.2.
 
 Open and waived items
 ---------------------
 
 - The top's DRC in sign-off runs without the deck's extra rules, as the
-  sign-off command's release bars do for a block over 10,000 cells. The runs
-  of the full deck on the layouts of both releases are recorded in the
-  release 1.1 record (run r07).
-- Release 1.0 keeps the race between a ``presetn`` fall and a core register
-  write (review finding ECO-4); release 1.1 removes it.
-- Measured against the top's own registers, the clock pins of banks 0 and 1
-  of ``u_slice_0`` arrive 0.19 ns late at slow in release 1.0 and 0.166 ns in
-  release 1.1, over the 0.1 ns share that the plan gives macro pins. The share holds inside each slice, and the core
-  skew over all sinks (0.60 ns with derates) meets 0.7 ns.
-- Hold at the fast corner is thin on the scan hops between tap FIFO entries
-  (+0.057 ns in sign-off), because the entry gates are balanced only on their
-  means. The chip's tap clocks must not add skew inside the block.
+  sign-off command's release bars do for a block over 10,000 cells. The extra
+  rules have not run on the release 1.2 top's GDS yet. Split into jobs by
+  rule, they passed on release 1.1's top in 49 minutes at under 4 GB a job
+  (run r09).
+- The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
+  clock pins lie within 0.097 ns of the top's register target at slow,
+  against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns
+  (release 1.0) and 0.166 ns (release 1.1) late.
+- Hold at the fast corner is thin on the scan hops between tap FIFO entries,
+  because the entry gates are balanced only on their means. The flat timing
+  check (``make check-flat-timing``) gives +0.077 ns on ``tap_b`` and
+  +0.081 ns on ``tap_a`` at sign-off's fast corner, in both modes, and the
+  flow's final report on the nominal extraction +0.076 and +0.078 ns. Releases
+  1.0 and 1.1 had +0.057 ns in sign-off, and sign-off's figure for release 1.2
+  is given in the release 1.2 record. The chip's tap clocks must not add skew
+  inside the block.
+- Capture through the local gates has not been simulated with test
+  patterns. The scan check covers shift only, and the design review of the
+  local gates (section "Release 1.2 power plan") did not cover ATPG capture.
 - Most of the always-on clock control logic is placed mid-spine. Only the gate
   column and the enable registers sit at the west end.

@@ -2,15 +2,15 @@ Azores-PCR interface
 ====================
 
 This is what is seen at the ports and registers of ``pcr_top`` and
-``pcr_slice`` in release 1.1. The testbench and the reference model are checked
-against it. The architecture, the pipeline, the match window and the
-derivations of the limits are in the specification.
+``pcr_slice``. The testbench and the reference model are checked against it.
+The architecture, the pipeline, the match window and the derivations of the
+limits are in the specification.
 
-Release 1.1 adds a delay alarm: record bit 43, the threshold register
-``DELAY_ALARM`` and the counter ``ALARMS``. Release 1.0 differs only there. Its
+The delay alarm (record bit 43, the threshold register ``DELAY_ALARM`` and the
+counter ``ALARMS``) came with release 1.1. Release 1.0 differs only there: its
 record bit 43 is always 0, and offsets 0x034 and 0x0C0 are unmapped, so an
-access to either completes with ``apb_pslverr``. Ports, the slice and every
-other register and figure are the same in both releases.
+access to either completes with ``apb_pslverr``. Release 1.2 changes nothing
+that is seen at the ports or registers.
 
 A transfer is one of: a tap beat, a record beat, an APB access, and on the
 slice a request, a result or a credit. No port accepts a transfer while the
@@ -456,7 +456,7 @@ which is sequence number 0xFFFF with every other field 0.
      - slice
    * - ``[43]``
      - alarm: 1 when the delay is greater than the ``DELAY_ALARM`` threshold
-       in force for this record (unsigned compare). 0 in release 1.0
+       in force for this record (unsigned compare)
    * - ``[47:44]``
      - 0
    * - ``[63:48]``

@@ -329,7 +329,7 @@ gates exist (results below).
 Two things stand out. The slice's clock runs in about half the core cycles
 at full load, and in those cycles almost none of its enable registers load:
 the request queue is bypassed whenever the scheduler is free, so its 1,728
-entry bits per slice, a quarter of the chip's flops, change once in ten
+entry bits per slice, a third of the chip's flops, change once in ten
 thousand cycles while drawing 13% of the power. And the clock tree below the
 gates is the largest single item, because every register clock pin hangs on
 a leaf of it whether or not the register loads.
@@ -345,12 +345,15 @@ Local clock gates on register enables (taken)
     construction, and the equivalence check proves each netlist against the
     RTL from reset. A trial synthesis of the release 1.1 slice gates 2,364 of
     its 3,215 register bits with 308 gates: the queue entries (1,728 bits,
-    216 gates, one enable per entry), the bank write data and addresses of
-    the scheduler (292 bits), the result buffer entries and outputs (210
-    bits), the match pipeline's operation register (75 bits) and the sweep's
-    occupancy counters and row count (49 bits). What stays ungated loads on
-    every cycle that the slice clock runs: the bank read data at the macro
-    pins, the compare pipeline, the port registers and the scheduler's state.
+    216 gates, one enable per entry) and the queue's indices (10 bits), the
+    bank write data and addresses of the scheduler (292 bits), the result
+    buffer entries and the result port registers (210 bits), the match
+    pipeline's operation register (75 bits) and the sweep's occupancy
+    counters and row count (49 bits). The other 851 registers load on every
+    cycle that the slice clock runs: the bank read data at the macro pins,
+    the compare pipeline, the request port registers and the scheduler's
+    state. The result port registers load only on a send, and their clock to
+    output is that of the other port registers.
 
     Estimate. The gated groups' flops draw 12.4 mW in the baseline (the
     queue entries 8.98, the scheduler's write data and addresses 1.64, the
@@ -361,25 +364,30 @@ Local clock gates on register enables (taken)
     registers, 308 gates, 4 banks) in place of 3,219, so its lowest level
     shrinks by about two thirds: about 5 mW of its 13.8 mW. The 1,232 gates
     add their own clock pin power, about 2.5 mW. Net saving about 13 mW, to
-    about 55 mW, just inside the target.
+    about 55.5 mW: 0.7 mW over the target on the estimate alone, so the
+    decision on the other methods waits for the measured figure.
 
     Test enable. Synthesis ties the test enable of the gates that it infers
     low. The scan swap after the floorplan connects every gate whose test
     enable sits on a tie cell to ``scan_en``, so in shift every gate is open
     and every flop of a chain is clocked. The RTL's own gates keep their test
-    enables (``scan_mode`` for the regional gates). The scan shift simulation
-    through every chain runs on the routed netlists, and the clocks check
-    fails where a local gate's test enable does not come from a scan port.
+    enables (``scan_en`` for the regional gates too). The scan shift
+    simulation through every chain runs on the routed netlists, and the
+    clocks check fails where a gate's test enable does not come from
+    ``scan_en``; ``scan_mode`` would also force a gate open in capture.
 
     Clock-gating check. The gate's enable is the register's own load
     condition, launched in the slice by registers that sit beside the gate's
     registers (the queue's write pointer and request registers for the
     entries). The latch gate is timed as a clock-gating check against the
     gate's own clock pin, at the slow corner with the 5% derates and the
-    setup uncertainty, by the flow and by sign-off. The gate sits at the
-    leaf, so its clock arrives about one leaf buffer earlier than its
-    registers' would, which the check costs: about 0.1 ns of the enable's
-    period. Synthesis estimated every enable with 0.17 ns to spare.
+    setup uncertainty, by the flow and by sign-off. The tree builder puts a
+    buffer under almost every gate, so a gate's clock arrives a leaf buffer
+    and the gate's own delay ahead of its registers, 0.6 to 0.8 ns at slow,
+    and the check loses that much of the enable's period. Synthesis
+    estimated every enable with 0.17 ns to spare against a clock at the
+    registers, which is not enough on its own; the routed slice is the
+    figure that counts (results below).
 
     Trunk balance. The local gates are inside the slice and take the place of
     a leaf buffer: the tree builder of the slice reaches their clock pins and
@@ -401,10 +409,11 @@ Gates on the top's enable registers (not taken)
     behind (it counts 836 enable bits as late or untimed and gates none).
     Gates there would be wrapper instances in the RTL, with the statistics
     merge entries (672 bits), the bearer enables (512) and the dispatcher's
-    request registers (430) as the largest groups. Their flops draw about 5.4
-    mW in the baseline, so gating them could save 3 to 4 mW, with new RTL,
-    new enables across the spine and new review items. The slice's gates
-    reach the target with margin, so these stay for a later release.
+    request registers (284) as the largest groups. These three draw 3.95 mW
+    in the baseline, so gating them could save about 3 mW, with new RTL, new
+    enables across the spine and new review items. Measured, the slice's
+    gates alone reach the target with 4.9 mW to spare (results below), so
+    these stay for a later release.
 
 SRAM enables held off (not taken)
     The memories draw 0.95 mW at full load, and none of it counts in the
@@ -427,10 +436,102 @@ Idle over full
 Review
 ------
 
-The plan was reviewed before the flow changed; the findings and their
-coverage are the fourth table of ``doc/design_review.rst``.
+The plan was reviewed before the flow changes landed. The review found five
+faults (PWR-1 to PWR-5, the fourth table of ``doc/design_review.rst``): the
+bank clock pins drifting late after routing, the gating check's cost, the
+estimate's arithmetic, several counts, and a test enable on ``scan_mode``
+that the clocks check let pass. The figures above are corrected, and each
+finding has its fix and its check.
 
 Results
 -------
 
-The results are added here once both levels are rebuilt and signed off.
+Results
+-------
+
+Both levels were rebuilt from the RTL with the local gates (runs r10 and r11,
+``make check-power`` and ``make power-groups`` on the routed layouts). The
+standard-cell power at full load fell from 68.510 mW to 49.940 mW, 27.1%
+below release 1.1 and 4.9 mW inside the target. Idle power rose from 3.014 to
+3.103 mW, because the rebuilt top's trunk and tap trees draw a little more,
+so idle over full is 6.2% (limit 15%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW, full load)
+     - Release 1.1
+     - Release 1.2
+   * - Sequential
+     - 33.229
+     - 21.524
+   * - Clock gates
+     - 0.156
+     - 1.331
+   * - Clock tree
+     - 28.028
+     - 19.514
+   * - Combinational
+     - 7.098
+     - 7.572
+   * - Standard cells, top
+     - 34.943
+     - 33.378
+   * - Standard cells, four slices
+     - 33.567
+     - 16.563
+   * - Standard cells, chip
+     - 68.510
+     - 49.940
+   * - Sign-off's ``power_mw``, ``pcr_slice``
+     - 11.616
+     - 5.074 (goal 7.1)
+   * - Sign-off's ``power_mw``, ``pcr_top``
+     - 93.680
+     - 65.914 (goal 75.6)
+
+The saving came where the plan put it, and more of it. The gated groups, with
+the load duty that their gates show (open edges per slice clock edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (four slices)
+     - Gates
+     - Open duty
+     - Release 1.1 mW
+     - Release 1.2 mW
+   * - ``u_queue.entry_q``
+     - 216 a slice
+     - 0.0001
+     - 8.983
+     - 0.370
+   * - ``u_scheduler.bank_wdata``
+     - 32
+     - 0.031
+     - 1.386
+     - 0.178
+   * - ``u_results.entry_q``
+     - 24
+     - 0.0000
+     - 0.876
+     - 0.168
+
+The slice's clock tree fell from 13.82 to 6.98 mW, more than the 5 mW
+estimated, because the tree builder put most gates on leaves of their own
+and the buffers below the gates run only when the gates open. The 1,232
+gates draw 1.17 mW, under the 2.5 mW estimated. The top's own figures moved
+by the rebuilt trunk alone.
+
+Timing and clocks of the rebuilt layouts (flow and own checks at sign-off's
+corners; sign-off's figures are in the release record):
+
+- Slice: insertion 1.304 to 1.633 ns at slow (budget 1.7 ns), skew 0.329 ns
+  (share 0.35 ns); the bank clock pins within 0.099 ns of the routed
+  registers' mean.
+- Chip: core insertion at most 4.867 ns (limit 5.1 ns), skew 0.575 ns over
+  all core sinks (limit 0.7 ns). All 22 SRAM clock pins lie within 0.097 ns
+  of the top's register target (share 0.1 ns), so the SRAM share that release
+  1.0 and 1.1 missed is met.
+- The clock-gating checks of the slice's 308 gates have at least +1.05 ns of
+  setup at slow and +0.34 ns of hold at fast.

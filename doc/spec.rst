@@ -889,26 +889,44 @@ from these corrected sizes.
      - 77,736
 
 
-Release 1.1
+Delay alarm
 -----------
 
-Release 1.1 adds the delay alarm of the interface specification (record bit
-43, ``DELAY_ALARM`` and ``ALARMS``) as an ECO on the routed top. It is
-described, with its reasons, in the document "Release 1.1 ECO: delay alarm".
+The delay alarm of the interface specification (record bit 43,
+``DELAY_ALARM`` and ``ALARMS``) compares each record's delay with a threshold.
 In the pipeline the compare joins the record stage (cycle 10), between the
 statistics pipeline's delay register and the record register, so the record
 latency stays 9 and 10 cycles. The threshold register sits in ``pcr_regs`` and
 is read by the compare directly, so a write applies from the record loaded at
-the next core edge. ``presetn`` reaches the bridge's core side through a
-synchronizer in ``pcr_clkctl``. Nothing else in this specification changes.
+the next core edge. ``ALARMS`` counts in a 16-bit lower half and an upper half
+that takes a registered carry, which keeps the increment inside one cycle at
+the record stage. ``presetn`` reaches the bridge's core side through a
+two-flop synchronizer in ``pcr_clkctl``, so that ``presetn`` alone cannot leave
+a core register part written. Release 1.0 had neither the alarm nor that
+synchronizer. Release 1.1 added both as an ECO on the routed top of release
+1.0, and release 1.2 builds them from the RTL.
+
+Local clock gates
+-----------------
+
+Since release 1.2 every register of the slice that loads under an enable gets
+its clock from a local gate (``sg13g2_slgcp_1``), which synthesis infers from
+the RTL's enables, at most eight registers a gate: 2,364 of the slice's 3,215
+register bits behind 308 gates. A local gate sits behind the slice's regional
+gate and is not one of the six. Its test enable is ``scan_en``, so every gate is
+open in shift. The power plan ("Azores-PCR power plan") gives the baseline,
+the estimate and the results.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 05c3428, the last commit that changed ``rtl/``.
-From here on an RTL change needs a reason from a report, a review finding or a
-failing test, and names it in its commit and run record. At freeze the slice
+The RTL was frozen at commit 05c3428. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, and names it in its
+commit and run record. Since then ``rtl/`` changed twice: the release 1.1
+function was applied to the sources for release 1.2 (df551ac), and a
+declaration in ``pcr_regs`` was moved before its first use, which one
+simulator requires (bedcbbd). At freeze the slice
 synthesizes to 12,926 cells with ``QUEUE_DEPTH`` 24, the largest accepted
 depth, against the 16,000 planned, and the top to 26,032 of its own
 against 14,000. The tap FIFOs and the bearer table make the difference at the
@@ -974,11 +992,11 @@ separately from the RTL, and selects a run with ``+test=NAME``.
    * - same_row
      - identical packets at the full rate on both taps
    * - apb
-     - every register, error responses, limits, snapshot and
-       snapshot-and-clear during traffic (release 1.0 bench)
+     - release 1.0's register run (every register, error responses, limits,
+       snapshot and snapshot-and-clear during traffic), with 0x034 and 0x0C0
+       unmapped. It stays in the testbench and is not in the run list
    * - apb_alarm
-     - release 1.1 bench, in place of apb: every step of apb with the 1.1
-       answers at 0x034 and 0x0C0, then ``DELAY_ALARM`` and ``ALARMS``. Delays
+     - every step of apb with the answers at 0x034 and 0x0C0, then ``DELAY_ALARM`` and ``ALARMS``. Delays
        one below, at and one above several thresholds, the reset value with
        large delays, eight threshold writes in mid-traffic with records
        before, during and after each access, ``ALARMS`` against the flagged
@@ -991,4 +1009,6 @@ runs at the ``pcr_slice`` and ``pcr_top`` levels. Beyond the sign-off
 command's own checks, the project's scripts cover the scan shift simulation
 through every chain, a short four-state simulation in which no control output
 is unknown after reset, flat timing across the hierarchy, the trunk report and
-the idle-over-full power figure.
+the idle-over-full power figure. A bench of its own counts ``ALARMS`` on the
+register block alone past 65,535 and through its wrap at 2^32, which no run
+of the top-level testbench reaches.

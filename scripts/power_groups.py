@@ -907,7 +907,10 @@ def report(arguments):
             if local:
                 gates.add((level, local))
                 gate_runs.append(gate_duty.get((level, local)))
-        if stopped:
+        # A local gate that sees its clock and never opens is a real zero; only a dead clock is an error.
+        held_by_gate = bool(gates) and all(gate_duty.get(gate) is not None for gate in gates) and all(
+            cells[number][6] for number in members)
+        if stopped and not held_by_gate:
             raise CheckError(f"register group {key[1]} ({key[0]}): no rising edge at its clock pins in the dump")
         if len(domains) != 1:
             raise CheckError(f"register group {key[1]} ({key[0]}) spans the clocks {sorted(domains)}")

@@ -68,3 +68,10 @@ built = "build/pcr_slice/views/pcr_slice.lef"
 [[rebuilt]]
 committed = "views/pcr_slice_*.lib"
 built = "build/pcr_slice/views/pcr_slice_*.lib"
+
+# POWER GOAL
+# The power plan estimated that the local clock gates take the slices' standard-cell power down by about 39% at
+# full load; held to sign-off's own figure of release 1.1 (11.62 mW), that is 7.1 mW.
+[[goal]]
+figure = "power_mw"
+max = 7.1

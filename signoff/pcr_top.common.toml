@@ -186,3 +186,10 @@ built = "build/pcr_top/views/pcr_top.lef"
 [[rebuilt]]
 committed = "views/pcr_top_*.lib"
 built = "build/pcr_top/views/pcr_top_*.lib"
+
+# POWER GOAL
+# The power plan leaves the top's own cells as they are and takes the slices down to their goal: release 1.1's
+# 93.68 mW less four times the slice's 4.5 mW saving at its goal is 75.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 75.6
