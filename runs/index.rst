@@ -163,3 +163,47 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4621.0 x 1988.3
      - 41,252
+   * - :doc:`r08_power_baseline`
+     - cd7d7a2
+     - both
+     - power of the release 1.1 layout by unit, regional gate and register group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r09_full_deck_drc`
+     - cd7d7a2
+     - pcr_slice, pcr_top_eco
+     - full DRC deck with the extra rules in six jobs: slice of release 1.0 and 1.1, top of release 1.1 (PASS)
+     - 
+     - 
+     - 
+     - 
+     - 0 (full deck)
+     - 
+     - 
+   * - :doc:`r10_local_gates`
+     - e508910
+     - pcr_slice
+     - GDS with local clock gates, whole sign-off (FAIL only on committed views and record)
+     - +0.246
+     - 0
+     - +0.113
+     - 0
+     - 0 (full deck)
+     - 1098.7 x 1508.2
+     - 15,059
+   * - :doc:`r10_local_gates`
+     - e508910
+     - pcr_top
+     - GDS on the gated slice, whole sign-off (FAIL only on the slice's report and record)
+     - +0.248
+     - 0
+     - +0.052
+     - 0
+     - 0 (without extra rules)
+     - 4528.8 x 1969.4
+     - 41,235
