@@ -175,7 +175,7 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/gds.sha256
 # HAND-OFF VIEWS
 # Layout, timing and parasitic views of the routed block, one session per corner.
 $(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) flow/timing.tcl flow/views.tcl $(FUNC_SDC) $(BUILD_DIR)/final/final.odb \
+	@$(STAMP) $@ $(FLOW_COMMON) flow/timing.tcl flow/views.tcl scripts/scale_spef.py $(FUNC_SDC) $(BUILD_DIR)/final/final.odb \
 		$(BUILD_DIR)/final/final.spef
 
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256

@@ -589,9 +589,9 @@ command's ``rebuilt`` check requires the two to agree.
    * - ``build/LEVEL/views/LEVEL.v``
      - routed netlist, slices and SRAMs as instances
    * - ``build/LEVEL/views/LEVEL_CORNER.spef``
-     - parasitics of the routed level, one nominal extraction for every
-       corner. Sign-off and the project's checks scale its capacitance by
-       1.12 at slow and 0.88 at fast
+     - parasitics of the routed level that the corner's timing model was
+       written with: the nominal extraction at typical, its capacitance
+       scaled by 1.12 at slow and 0.88 at fast as sign-off scales it
    * - ``build/LEVEL/views/LEVEL.sdc``
      - the functional constraints the models were written with, without the
        driving cells

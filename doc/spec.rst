@@ -914,8 +914,11 @@ its clock from a local gate (``sg13g2_slgcp_1``), which synthesis infers from
 the RTL's enables, at most eight registers a gate: 2,364 of the slice's 3,215
 register bits behind 308 gates. A local gate sits behind the slice's regional
 gate and is not one of the six. Its test enable is ``scan_en``, so every gate is
-open in shift. The power plan ("Azores-PCR power plan") gives the baseline,
-the estimate and the results.
+open in shift. The enable multiplexers go into the gates, so the slice
+synthesizes to 7,596 cells where it took 12,926 at the RTL freeze, and its
+outline is derived again from that area at the same starting utilization. The
+power plan ("Azores-PCR power plan") gives the baseline, the estimate and the
+results.
 
 
 RTL freeze

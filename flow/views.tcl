@@ -25,9 +25,11 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit's extraction rules hold one nominal model, so every corner's view reads the same routed parasitics.
-read_spef $build/final/final.spef
-file copy -force $build/final/final.spef $dir/${level}_$corner.spef
+# The kit's extraction rules hold one nominal model. Each corner's view is timed on it scaled as sign-off scales
+# it, since a fast view on the nominal values gives a later clock to output and hides hold misses at the top.
+set factor [expr {[dict exists $extracted_cap_factors $corner] ? [dict get $extracted_cap_factors $corner] : 1.0}]
+exec python3 scripts/scale_spef.py $build/final/final.spef $factor $dir/${level}_$corner.spef
+read_spef $dir/${level}_$corner.spef
 
 # HEADERS
 # The writers begin a file with a comment line of their own that names them and their version. It is replaced by
