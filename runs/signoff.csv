@@ -23,35 +23,16 @@ pcr_top,bench_idle_start_ns,129595
 pcr_top,bench_load_end_ns,50850
 pcr_top,bench_load_start_ns,17268
 pcr_top,bench_record_latency_cycles,10
-pcr_top,cell_area_um2,832543
+pcr_top,cell_area_um2,833414
 pcr_top,core_area_um2,1.91122e+06
 pcr_top,die_area_um2,8.91893e+06
 pcr_top,excepted_endpoints,1966
 pcr_top,exceptions,50
-pcr_top,hold_slack_ns,0.052368
+pcr_top,hold_slack_ns,0.052471
 pcr_top,max_delays_ns,19.732
 pcr_top,period_ns,8.333
-pcr_top,power_mw,65.9144
-pcr_top,setup_slack_ns,0.247602
-pcr_top,synth_cells,26551
+pcr_top,power_mw,66.0859
+pcr_top,setup_slack_ns,0.08943
+pcr_top,synth_cells,26514
 pcr_top,timed_endpoints,35498
-pcr_top,wire_length_um,3.80269e+06
-pcr_top_eco,bench_header_interval_cycles,8
-pcr_top_eco,bench_idle_end_ns,189326
-pcr_top_eco,bench_idle_start_ns,129595
-pcr_top_eco,bench_load_end_ns,50850
-pcr_top_eco,bench_load_start_ns,17268
-pcr_top_eco,bench_record_latency_cycles,10
-pcr_top_eco,cell_area_um2,834230
-pcr_top_eco,core_area_um2,1.89799e+06
-pcr_top_eco,die_area_um2,9.18776e+06
-pcr_top_eco,excepted_endpoints,1968
-pcr_top_eco,exceptions,50
-pcr_top_eco,hold_slack_ns,0.056919
-pcr_top_eco,max_delays_ns,19.732
-pcr_top_eco,period_ns,8.333
-pcr_top_eco,power_mw,93.6798
-pcr_top_eco,setup_slack_ns,0.348068
-pcr_top_eco,synth_cells,26531
-pcr_top_eco,timed_endpoints,35498
-pcr_top_eco,wire_length_um,3.82367e+06
+pcr_top,wire_length_um,3.65665e+06
