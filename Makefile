@@ -16,7 +16,7 @@ ifeq ($(LEVEL),pcr_top)
 BLOCKS := pcr_slice
 BLOCK_LEFS := build/pcr_slice/views/pcr_slice.lef
 BLOCK_LIBS := build/pcr_slice/views/pcr_slice_slow.lib
-BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/pcr_slice/views/pcr_slice_$(corner).lib)
+BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/pcr_slice/views/pcr_slice_$(corner).lib) build/pcr_slice/views/pcr_slice_slow.clock
 else
 BLOCKS :=
 BLOCK_LEFS :=

@@ -223,19 +223,44 @@ proc pad_branch {head sinks clock target name {estimate placement}} {
   }
 }
 
+# SLICE LIFT
+# A slice's bank clock pins arrive up to 0.1 ns before its registers' mean. A slice is aimed this far above the
+# top's registers, so that the middle of its banks' range lands on their target: half the sum of the earliest
+# and latest bank offsets in the slice's clock record at slow, negated.
+proc slice_lift {} {
+  set block [lindex $::blocks 0]
+  set source [open build/$block/$::block_views/${block}_slow.clock]
+  set offsets {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {bank_latency_ns \S+ [0-9.]+ off_mean ([-+0-9.]+)} $line -> offset]} {
+      lappend offsets $offset
+    }
+  }
+  close $source
+  if {$offsets eq ""} {
+    error "no bank latency in the slow clock record of $block"
+  }
+  return [expr {-([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2}]
+}
+
 # CORE BALANCE
 # Every branch is brought to the latest one at the slow corner, the slices with their own insertion from the
-# view. A branch is padded in front of the first cell behind its gate, or behind the root for the ungated one.
-# Returns the pad cells.
+# view and aimed higher by the slice lift. A branch is padded in front of the first cell behind its gate, or
+# behind the root for the ungated one. Returns the pad cells.
 proc balance_core {estimate} {
   set block [ord::get_db_block]
   set core [core_branches]
+  set lift [slice_lift]
   set means {}
+  set aims {}
   foreach branch [dict keys $core] {
     dict set means $branch [branch_mean [dict get $core $branch sinks] slow]
+    dict set aims $branch [expr {[string match slice_* $branch] ? $lift : 0.0}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  puts [format "core target %.3f ns" $target]
+  set target [tcl::mathfunc::max {*}[lmap branch [dict keys $core] {
+    expr {[dict get $means $branch] - [dict get $aims $branch]}
+  }]]
+  puts [format "core target %.3f ns, slices %+.3f ns above it" $target $lift]
   foreach iterm [[$block findNet core_clk] getITerms] {
     if {[$iterm isInputSignal]} {
       set root_net [[[$iterm getInst] findITerm X] getNet]
@@ -249,7 +274,8 @@ proc balance_core {estimate} {
         set head [$iterm getInst]
       }
     }
-    set added [pad_branch $head [dict get $core $branch sinks] core $target core_${branch}_$estimate $estimate]
+    set aim [expr {$target + [dict get $aims $branch]}]
+    set added [pad_branch $head [dict get $core $branch sinks] core $aim core_${branch}_$estimate $estimate]
     lappend pads {*}$added
     puts [format "  %s: %.3f ns, %d pad cells" $branch [dict get $means $branch] [llength $added]]
   }
