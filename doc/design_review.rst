@@ -326,8 +326,9 @@ trunk, ATPG capture or timed simulation.
        routed bank lies more than 0.1 ns from the registers' mean
      - The finish stage of the rebuilt slice: banks within 0.099 ns of the
        routed registers' mean at slow. The trunk report of the rebuilt top:
-       all 22 SRAM clock pins within 0.097 ns of the register target at
-       sign-off's slow corner (run r10)
+       all 22 SRAM clock pins within 0.075 ns of the register target at
+       sign-off's slow corner, the top aiming each slice 0.050 ns above its
+       own registers (run r11)
    * - PWR-2 The gating check costs more than the plan says
      - The tree builder puts a buffer under almost every local gate (2,353 of
        the 2,364 gated flops), so a gate's clock pin is about 0.78 ns ahead

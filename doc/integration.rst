@@ -357,15 +357,17 @@ The figures below are from the project's checks of the routed layouts at
 sign-off's corners, which scale the capacitance of the nominal extraction by
 1.12 at slow and 0.88 at fast, with the early and late derates.
 
-Inside the top the core clock reaches each slice's clock port 3.03 to 3.40 ns
-after ``core_clk`` at slow (1.27 to 1.42 ns at fast), early by the slice's own
-insertion, so that the slice registers land near the top's register target of
-4.580 ns (1.905 ns at fast). These figures are from the trunk report
+Inside the top the core clock reaches each slice's clock port 2.77 to 3.10 ns
+after ``core_clk`` at slow (1.16 to 1.30 ns at fast), early by the slice's own
+insertion. The top's registers have a mean arrival, the register target, of
+4.325 ns at slow (1.802 ns at fast), and each slice's registers are aimed
+0.050 ns above it, half the spread of the slice's bank clock pins below its
+registers, so that the banks centre on the target. These figures are from the trunk report
 (``make trunk-report``). The clocks check (``make check-clocks``) measures a
-core insertion of at most 4.867 ns against the limit of 5.1 ns, and a skew
-over all core sinks, slice registers included, of 0.575 ns at slow against
-the limit of 0.7 ns. The tap trees reach at most 2.158 ns (skew 0.314 ns) and
-2.413 ns (skew 0.353 ns) against 2.7 and 0.5 ns.
+core insertion of at most 4.618 ns against the limit of 5.1 ns, and a skew
+over all core sinks, slice registers included, of 0.578 ns at slow against
+the limit of 0.7 ns. The tap trees reach at most 2.534 ns (skew 0.376 ns) and
+1.994 ns (skew 0.330 ns) against 2.7 and 0.5 ns.
 
 Inside the slice the registers behind local gates are balanced against the
 ungated ones. The clocks check of the slice gives an insertion of 1.304 to
@@ -377,8 +379,9 @@ the four bank clock pins within 0.099 ns of the registers' mean at slow and
 0.036 ns at fast.
 
 The 22 clock pins of the 19 SRAMs, timed flat with the slices, lie within
-0.097 ns of the top's register target at slow and within 0.033 ns at fast,
-inside the budget of 0.1 ns. The latest is bank 1 of ``u_slice_3`` at slow.
+0.075 ns of the top's register target at slow and within 0.030 ns at fast,
+inside the budget of 0.1 ns. The earliest is bank 2 of ``u_slice_1`` at
+slow.
 The trunk report lists every figure by gate, slice port, branch and SRAM clock
 pin at both corners.
 
@@ -555,16 +558,16 @@ capture edge only when its register's enable, computed from the shifted-in
 state, is 1, as in functional operation. Registers behind a closed gate keep
 their shifted-in values, and pattern generation must model the local gates as
 clock gates on those enables. Their clock-gating checks have at least +1.05 ns
-of setup at slow and +0.34 ns of hold at fast (run r10). The specification
+of setup at slow and +0.34 ns of hold at fast (runs r10 and r11). The specification
 (section "Local clock gates") and the power plan ("Azores-PCR power plan")
 describe them.
 
 With the local gates the standard-cell power at the sustained workload is
-49.940 mW at the typical corner, and the SRAMs add 0.948 mW. Idle
-standard-cell power is 3.103 mW, 6.2% of the full-load figure against the
+49.950 mW at the typical corner, and the SRAMs add 0.948 mW. Idle
+standard-cell power is 3.083 mW, 6.2% of the full-load figure against the
 limit of 15%. These figures are from the power check (``make check-power``).
 The split by level, unit, regional gate and register group is written by
-``make power-groups`` (run r10).
+``make power-groups`` (run r11).
 
 Views and make targets
 ----------------------
@@ -647,14 +650,15 @@ from release 1.1 in these points:
   and the slice's 1,098.72 x 1,508.22 um (1,121.76 x 1,538.46 um).
 - The 448 pins have the same names and edges, but new positions and a new
   order along each edge, and 48 of them are on another layer.
-- The clock figures are new. The timing model of the top gives 4.37 to
-  4.58 ns of core insertion at slow (release 1.1 3.95 to 4.20 ns), the slice's
-  1.27 to 1.44 ns (1.03 to 1.19 ns), and every tap and ``pclk`` figure moved
-  as well. On the routed top the core insertion is at most 4.867 ns and the
-  skew over all core sinks 0.575 ns at sign-off's slow corner (release 1.1
-  4.41 and 0.574 ns on the nominal extraction), and the SRAM clock pins now
-  meet their 0.1 ns share.
-- Standard-cell power at full load is 49.940 mW (68.510 mW), and idle over
+- The clock figures are new. The timing models' clock tree paths, and every
+  tap and ``pclk`` figure, moved. The models of each corner are now written
+  on the extraction scaled as sign-off scales it (1.12 at slow, 0.88 at
+  fast), where release 1.1's read the nominal extraction at every corner. On
+  the routed top the core insertion is at most 4.618 ns and the skew over all
+  core sinks 0.578 ns at sign-off's slow corner (release 1.1 4.41 and
+  0.574 ns on the nominal extraction), and the SRAM clock pins now meet their
+  0.1 ns share.
+- Standard-cell power at full load is 49.950 mW (68.510 mW), and idle over
   full is 6.2% (4.4%).
 
 Release 1.0 has the outline, pins and supplies of release 1.1, and nearly
@@ -687,17 +691,15 @@ Open and waived items
   rule, they passed on release 1.1's top in 49 minutes at under 4 GB a job
   (run r09).
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
-  clock pins lie within 0.097 ns of the top's register target at slow,
+  clock pins lie within 0.075 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns
   (release 1.0) and 0.166 ns (release 1.1) late.
 - Hold at the fast corner is thin on the scan hops between tap FIFO entries,
   because the entry gates are balanced only on their means. The flat timing
-  check (``make check-flat-timing``) gives +0.077 ns on ``tap_b`` and
-  +0.081 ns on ``tap_a`` at sign-off's fast corner, in both modes, and the
-  flow's final report on the nominal extraction +0.076 and +0.078 ns. Releases
-  1.0 and 1.1 had +0.057 ns in sign-off, and sign-off's figure for release 1.2
-  is given in the release 1.2 record. The chip's tap clocks must not add skew
-  inside the block.
+  check (``make check-flat-timing``) gives +0.082 ns on ``tap_b`` and
+  +0.076 ns on ``tap_a`` at sign-off's fast corner, in both modes, and
+  sign-off +0.060 ns (run r11). Releases 1.0 and 1.1 had +0.057 ns in
+  sign-off. The chip's tap clocks must not add skew inside the block.
 - Capture through the local gates has not been simulated with test
   patterns. The scan check covers shift only, and the design review of the
   local gates (section "Release 1.2 power plan") did not cover ATPG capture.

@@ -446,14 +446,11 @@ finding has its fix and its check.
 Results
 -------
 
-Results
--------
-
 Both levels were rebuilt from the RTL with the local gates (runs r10 and r11,
 ``make check-power`` and ``make power-groups`` on the routed layouts). The
-standard-cell power at full load fell from 68.510 mW to 49.940 mW, 27.1%
-below release 1.1 and 4.9 mW inside the target. Idle power rose from 3.014 to
-3.103 mW, because the rebuilt top's trunk and tap trees draw a little more,
+standard-cell power at full load fell from 68.510 mW to 49.950 mW, 27.1%
+below release 1.1 and 4.8 mW inside the target (release layouts, run r11).
+Idle power rose from 3.014 to 3.083 mW, because the rebuilt top's trunk and tap trees draw a little more,
 so idle over full is 6.2% (limit 15%).
 
 .. list-table::
@@ -464,31 +461,31 @@ so idle over full is 6.2% (limit 15%).
      - Release 1.2
    * - Sequential
      - 33.229
-     - 21.524
+     - 21.480
    * - Clock gates
      - 0.156
-     - 1.331
+     - 1.329
    * - Clock tree
      - 28.028
-     - 19.514
+     - 19.721
    * - Combinational
      - 7.098
-     - 7.572
+     - 7.421
    * - Standard cells, top
      - 34.943
-     - 33.378
+     - 33.387
    * - Standard cells, four slices
      - 33.567
-     - 16.563
+     - 16.564
    * - Standard cells, chip
      - 68.510
-     - 49.940
+     - 49.950
    * - Sign-off's ``power_mw``, ``pcr_slice``
      - 11.616
      - 5.074 (goal 7.1)
    * - Sign-off's ``power_mw``, ``pcr_top``
      - 93.680
-     - 65.914 (goal 75.6)
+     - 65.921 (goal 75.6)
 
 The saving came where the plan put it, and more of it. The gated groups, with
 the load duty that their gates show (open edges per slice clock edge):
@@ -529,8 +526,8 @@ corners; sign-off's figures are in the release record):
 - Slice: insertion 1.304 to 1.633 ns at slow (budget 1.7 ns), skew 0.329 ns
   (share 0.35 ns); the bank clock pins within 0.099 ns of the routed
   registers' mean.
-- Chip: core insertion at most 4.867 ns (limit 5.1 ns), skew 0.575 ns over
-  all core sinks (limit 0.7 ns). All 22 SRAM clock pins lie within 0.097 ns
+- Chip: core insertion at most 4.618 ns (limit 5.1 ns), skew 0.578 ns over
+  all core sinks (limit 0.7 ns). All 22 SRAM clock pins lie within 0.075 ns
   of the top's register target (share 0.1 ns), so the SRAM share that release
   1.0 and 1.1 missed is met.
 - The clock-gating checks of the slice's 308 gates have at least +1.05 ns of

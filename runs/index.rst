@@ -207,3 +207,36 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4528.8 x 1969.4
      - 41,235
+   * - :doc:`r11_release_1_2`
+     - a899989
+     - pcr_top
+     - GDS on slice views written on sign-off's scaled parasitics, timing checks of sign-off
+     - +0.089
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - 4528.8 x 1969.4
+     - not counted
+   * - :doc:`r11_release_1_2`
+     - ea80fe4
+     - pcr_slice
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.246
+     - 0
+     - +0.113
+     - 0
+     - 0 (full deck)
+     - 1098.7 x 1508.2
+     - 15,063
+   * - :doc:`r11_release_1_2`
+     - ea80fe4
+     - pcr_top
+     - release run from a fresh clone with the slice lift, SIGNOFF PASS with --release
+     - +0.430
+     - 0
+     - +0.060
+     - 0
+     - 0 (without extra rules)
+     - 4528.8 x 1969.4
+     - 41,436
