@@ -686,10 +686,13 @@ Open and waived items
 ---------------------
 
 - The top's DRC in sign-off runs without the deck's extra rules, as the
-  sign-off command's release bars do for a block over 10,000 cells. The extra
-  rules have not run on the release 1.2 top's GDS yet. Split into jobs by
-  rule, they passed on release 1.1's top in 49 minutes at under 4 GB a job
-  (run r09).
+  sign-off command's release bars do for a block over 10,000 cells. Run apart
+  and split into jobs by rule, they passed on the release 1.2 top's GDS in
+  99 minutes at under 4 GB a job (run r11). One job marked three Metal3
+  shapes of 0.1439 um2 against the minimum area of 0.144 um2 (M3.d), inside
+  ``u_slice_1`` on its input pins ``req_time[16]``, ``req_tag[20]`` and
+  ``req_bearer[1]``. Sign-off counts none, as the slice is a black box at the
+  top and its own full deck found none; the cause was not diagnosed.
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
   clock pins lie within 0.075 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns

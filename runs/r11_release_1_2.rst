@@ -167,6 +167,72 @@ registers, and passed.
 Full DRC deck on the top
 ------------------------
 
-Started alone on the release top's GDS at 11:51, from the release clone
-(``signoff run signoff/pcr_top_full_deck.toml --only drc -j 12``). Its outcome
-is not yet recorded at this commit.
+Sign-off's release run leaves the deck's extra rules out above 10,000 cells,
+at the slice (15,063 placed cells) as at the top. At the slice they ran in
+the ``--record`` run of its layout at a899989, whose GDS equals the release's
+byte for byte: PASS in 982 s, no marker in any job. Run r09 had shown the split
+jobs of release 1.1's top at under 4 GB each and 49 minutes in all, so the
+release 1.2 top's run fits the machine, and it was run alone once the release
+run had ended, from the release clone::
+
+  signoff run signoff/pcr_top_full_deck.toml --only drc -j 12 --out ...
+  PASS  drc          3 of 3 items passed, 5937 s
+
+It took 99 minutes, twice release 1.1's, nearly all of it in the job of the
+general extra rules. Times are from each job's KLayout log, peak memory from
+its log and a sample every 10 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Time
+     - Peak memory
+     - Markers
+   * - extra0 (general rules)
+     - 5,385 s
+     - 3.6 GB
+     - 0
+   * - extra1 (LU.a)
+     - 684 s
+     - 1.7 GB
+     - 0
+   * - extra2 (LU.d)
+     - 1,178 s
+     - 2.0 GB
+     - 0
+   * - extra3 (LU.d1)
+     - 1,095 s
+     - 2.2 GB
+     - 0
+   * - extra4 (LU.c, LU.c1)
+     - 2,274 s
+     - 1.9 GB
+     - 0
+   * - extra5
+     - 742 s
+     - 2.3 GB
+     - 3 (M3.d)
+   * - wells, front, back (main deck)
+     - 294, 360, 363 s
+     - up to 2.6 GB
+     - 0
+
+The three M3.d markers (minimum Metal3 area, 0.144 um2) lie inside the
+footprint of ``u_slice_1``, 0.3 to 0.9 um above its south edge, on the
+Metal3 of its input pins ``req_time[16]``, ``req_tag[20]`` and
+``req_bearer[1]``. Each marked shape measures 0.1439 um2::
+
+  'M3.d'  polygon: (2095.055,453.915;2095.055,454.125;2095.1,454.125;2095.1,454.54;...)
+
+Sign-off counts no violation, because in the top's check the slice is a black
+box judged by its own run, and the slice's own full deck, on the same GDS,
+found no marker. Whether the shapes are an effect of the black box or a real
+Metal3 island of the merged layout was not diagnosed in this session, so the
+three markers are listed as open in the README. The other slices' copies of
+the same pins were not marked.
+
+Landing checks
+--------------
+
+``.ci/run`` was started from a fresh clone of 73502b8 with an empty home folder at 13:59; its outcome is not recorded at this commit.
