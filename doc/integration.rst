@@ -692,7 +692,8 @@ Open and waived items
   shapes of 0.1439 um2 against the minimum area of 0.144 um2 (M3.d), inside
   ``u_slice_1`` on its input pins ``req_time[16]``, ``req_tag[20]`` and
   ``req_bearer[1]``. Sign-off counts none, as the slice is a black box at the
-  top and its own full deck found none; the cause was not diagnosed.
+  top. The same shapes measure 0.1619 um2 in the final GDS; the GDS that
+  sign-off checked lacks the slice's vias at these pins (run r11).
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
   clock pins lie within 0.075 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns

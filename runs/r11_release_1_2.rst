@@ -227,10 +227,31 @@ Metal3 of its input pins ``req_time[16]``, ``req_tag[20]`` and
 
 Sign-off counts no violation, because in the top's check the slice is a black
 box judged by its own run, and the slice's own full deck, on the same GDS,
-found no marker. Whether the shapes are an effect of the black box or a real
-Metal3 island of the merged layout was not diagnosed in this session, so the
-three markers are listed as open in the README. The other slices' copies of
-the same pins were not marked.
+found no marker. We then measured the merged Metal3 around each marker with
+KLayout's Python module, within 1 um, in the top's final GDS and in the GDS
+that sign-off checked (``checked.gds`` of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin of ``u_slice_1``
+     - Final GDS
+     - Checked GDS
+   * - ``req_bearer[1]``
+     - 0.1619 um2
+     - 0.1439 um2
+   * - ``req_time[16]``
+     - 0.1619 um2
+     - 0.1439 um2
+   * - ``req_tag[20]``
+     - 0.1619 um2
+     - 0.1439 um2
+
+The slice's GDS alone gives 0.1619 um2 as well. In the checked GDS the
+slice's Via2 and Via3 and part of their Metal3 enclosure are missing at these
+pins, so the markers come from the black box that sign-off builds, and the
+layout itself meets M3.d there. No M3.d check was run on the final GDS as a
+whole.
 
 Landing checks
 --------------
