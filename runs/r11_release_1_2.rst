@@ -256,4 +256,29 @@ whole.
 Landing checks
 --------------
 
-``.ci/run`` was started from a fresh clone of 73502b8 with an empty home folder at 13:59; its outcome is not recorded at this commit.
+``.ci/run`` passed from a fresh clone of 73502b8 (the release commit with the
+pending list emptied) with an empty home folder and a bare environment (only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set) in 12 minutes
+9 seconds, alone on the machine::
+
+  model tests: 10 s
+  benches: 41 s
+  coverage: 44 s
+  slice placement: 11 s
+  slice equivalence: 2 s
+  top placement: 80 s
+  early sign-off: 75 s
+  placement checks: 0 s
+  floorplan checks: 1 s
+  mutants: 457 s
+  ci: every step passed
+
+What was not checked
+--------------------
+
+- Density and fill, which sign-off does not check and the flow does not draw.
+- The M3.d rule on the final top GDS as a whole (see above).
+- Capture through the local gates with test patterns; the scan check covers
+  shift only.
+- The ``rtl`` check of the top proves all but 118 of 25,362 compare points;
+  the CRC registers rest on 20,000 random cycles, as in earlier releases.
