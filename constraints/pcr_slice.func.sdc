@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name core -period 8.333 [get_ports core_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks core]
+create_clock -name core -period 7.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.225 [get_clocks core]
 set_clock_uncertainty -hold 0.05 [get_clocks core]
 
 # VARIATION

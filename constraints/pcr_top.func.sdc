@@ -1,10 +1,10 @@
 # CLOCKS
-create_clock -name core -period 8.333 [get_ports core_clk]
+create_clock -name core -period 7.5 [get_ports core_clk]
 create_clock -name tap_a -period 6.399 [get_ports tap_a_clk]
 create_clock -name tap_b -period 6.399 [get_ports tap_b_clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
-set_clock_uncertainty -setup 0.25 [get_clocks core]
+set_clock_uncertainty -setup 0.225 [get_clocks core]
 set_clock_uncertainty -setup 0.192 [get_clocks {tap_a tap_b}]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -83,7 +83,7 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[12]}]
 # Resets are asserted at any time and released through a synchronizer in every domain that reads them, so they get
 # no input delay. Each is bounded by one period of the fastest clock that samples it, and its removal check is
 # dropped because the synchronizer absorbs a release close to the edge.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # Core reset release, no removal check.
 set_false_path -hold -from [get_ports core_rst_n]
 # Tap A reset into its own synchronizer and into the core one that clears the read side of its FIFO.
@@ -95,7 +95,7 @@ set_max_delay 6.399 -ignore_clock_latency -from [get_ports tap_b_rst_n]
 # Tap B reset release, no removal check.
 set_false_path -hold -from [get_ports tap_b_rst_n]
 # APB reset into the pclk synchronizer and the core one that returns the handshake to idle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports presetn]
 # APB reset release, no removal check.
 set_false_path -hold -from [get_ports presetn]
 
@@ -119,11 +119,11 @@ set_max_delay 6.399 -ignore_clock_latency -from [get_clocks core] -to [get_clock
 # Core to tap B, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks core] -to [get_clocks tap_b]
 # APB request and held fields into the core.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
 # APB to core, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
 # Acknowledge, read data and core reset state back into pclk.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
 # Core to APB, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]
 

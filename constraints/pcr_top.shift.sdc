@@ -108,11 +108,11 @@ set_max_delay 6.399 -ignore_clock_latency -from [get_clocks core] -to [get_clock
 # Core to tap B, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks core] -to [get_clocks tap_b]
 # APB request and held fields into the core.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core]
 # APB to core, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core]
 # Acknowledge, read data and core reset state back into pclk.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks pclk]
 # Core to APB, no hold check across unrelated clocks.
 set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]
 
