@@ -212,20 +212,31 @@ versions:
 	$(tool_versions)
 
 # TEST CASES
-# The generator writes every case again in a folder of its own, and each must equal the committed file.
+# The generator writes the cases of each core period again in a folder of its own. Every file it writes must
+# equal the committed one, and every committed file must have been written.
 CASES_DIR := build/cases
+CASE_SETS := 8.333:120mhz:tests/cases 7.5:133mhz:tests/cases/133mhz
 .PHONY: cases
 cases:
 	@rm -rf $(CASES_DIR)
-	@mkdir -p $(CASES_DIR)/tests/cases
-	cp -r model $(CASES_DIR)/
-	cd $(CASES_DIR) && python3 model/gen_cases.py > gen_cases.log
-	@count=0; for file in $(CASES_DIR)/tests/cases/*.hex; do \
-		count=$$((count + 1)); \
-		cmp -s $$file tests/cases/$$(basename $$file) || { echo "FAIL cases: $$(basename $$file) differs"; exit 1; }; \
-	done; \
-	test $$count -gt 0 || { echo "FAIL cases: the generator wrote no case"; exit 1; }; \
-	echo "cases: $$count cases equal the committed ones"
+	@mkdir -p $(CASES_DIR)
+	@for set in $(CASE_SETS); do \
+		period=$${set%%:*}; rest=$${set#*:}; name=$${rest%%:*}; committed=$${rest#*:}; \
+		echo "python3 -B model/gen_cases.py --period-ns $$period --out $(CASES_DIR)/$$name"; \
+		python3 -B model/gen_cases.py --period-ns $$period --out $(CASES_DIR)/$$name > $(CASES_DIR)/$$name.log \
+			|| { echo "FAIL cases: the generator stopped at $$period ns, see $(CASES_DIR)/$$name.log"; exit 1; }; \
+		count=0; \
+		for file in $(CASES_DIR)/$$name/*.hex; do \
+			test -f $$file || continue; \
+			count=$$((count + 1)); \
+			cmp -s $$file $$committed/$$(basename $$file) || { echo "FAIL cases: $$committed/$$(basename $$file) differs"; exit 1; }; \
+		done; \
+		test $$count -gt 0 || { echo "FAIL cases: the generator wrote no case at $$period ns"; exit 1; }; \
+		for file in $$committed/*.hex; do \
+			test -f $(CASES_DIR)/$$name/$$(basename $$file) || { echo "FAIL cases: $$file was not written"; exit 1; }; \
+		done; \
+		echo "cases: $$count files at $$period ns equal those in $$committed"; \
+	done
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -81,18 +81,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset_core",
-      "+test=reset_taps",
-      "+test=reset_pclk",
-      "+test=credits",
-      "+test=duplicates",
-      "+test=window",
-      "+test=saturation",
-      "+test=signature",
-      "+test=same_row",
-      "+test=apb_alarm"
+      "+test=133mhz/workload",
+      "+test=133mhz/latency",
+      "+test=133mhz/reset_core",
+      "+test=133mhz/reset_taps",
+      "+test=133mhz/reset_pclk",
+      "+test=133mhz/credits",
+      "+test=133mhz/duplicates",
+      "+test=133mhz/window",
+      "+test=133mhz/saturation",
+      "+test=133mhz/signature",
+      "+test=133mhz/same_row",
+      "+test=133mhz/apb_alarm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,8 @@ class Correlator:
     keep clear of such cases.
     """
 
-    def __init__(self, latency_ns=1200.0, skew_ns=500.0, write_ns=1500.0):
+    def __init__(self, latency_ns=1200.0, skew_ns=500.0, write_ns=1500.0, core_period_ns=CORE_PERIOD_NS):
+        self.core_period_ns = core_period_ns
         self.latency_ns = latency_ns
         self.skew_ns = skew_ns
         self.write_ns = write_ns
@@ -206,7 +207,7 @@ class Correlator:
     def set_period(self, at_ns, period):
         if not BUCKET_PERIOD_MIN <= period <= BUCKET_PERIOD_MAX:
             return False
-        if at_ns - self.origin_ns + self.skew_ns >= min(period, self.period) * CORE_PERIOD_NS:
+        if at_ns - self.origin_ns + self.skew_ns >= min(period, self.period) * self.core_period_ns:
             raise Ambiguous("bucket period changed after the first period could have ended")
         self.period = period
         return True
@@ -253,9 +254,11 @@ class Correlator:
         return self.counters[address] & MASK32
 
     # buckets
+    def bucket_ns(self):
+        return self.period * self.core_period_ns
+
     def bucket(self, t_ns):
-        span = self.period * CORE_PERIOD_NS
-        return max(0, math.floor((t_ns - self.origin_ns) / span))
+        return max(0, math.floor((t_ns - self.origin_ns) / self.bucket_ns()))
 
     def bucket_range(self, t_ns):
         return (self.bucket(t_ns - self.skew_ns),

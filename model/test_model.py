@@ -5,6 +5,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases as g  # noqa: E402
 import pcr_model as m  # noqa: E402
 from gen_cases import ipv4, ipv6, tcp, udp  # noqa: E402
 
@@ -268,3 +269,40 @@ def test_core_reset_restores_threshold_and_clears_alarms():
     assert model.register(m.DELAY_ALARM) == 0xFFFFFFFF
     assert model.register(m.ALARMS) == 0
     assert model.alarms_range() == (0, 0)
+
+
+# CORE PERIOD
+
+def test_bucket_follows_the_core_period():
+    model = m.Correlator(core_period_ns=7.5)
+    model.set_period(0, 2048)
+    assert model.bucket_ns() == 15360
+    assert model.bucket(15359) == 0
+    assert model.bucket(15361) == 1
+
+
+def test_period_write_after_a_short_first_bucket_is_ambiguous():
+    model = m.Correlator(core_period_ns=7.5)
+    with pytest.raises(m.Ambiguous):
+        model.set_period(2048 * 7.5 - 400, 2048)
+
+
+@pytest.mark.parametrize("core_ns", [8.333, 7.5])
+def test_workload_fills_the_steady_window(core_ns):
+    case = g.workload(core_ns)
+    first, last = case.params[3], case.params[4]
+    assert (last - first) / core_ns >= g.STEADY_CYCLES + 16
+
+
+def test_span_longer_than_a_bucket_fails():
+    case = g.Case("span", 0, 7.5, period=2048)
+    assert g.safe_start(case, 12000, 10000) > 12000
+    with pytest.raises(ValueError):
+        g.safe_start(case, 12000, 12000)
+
+
+def test_core_edges_follow_the_core_period():
+    case = g.Case("edges", 0, 7.5)
+    for n in (1, 2, 1000):
+        assert case.core_edge(case.edge_ns(n) + 0.1) == n
+        assert case.core_edge(case.edge_ns(n) - 0.1) == n - 1
