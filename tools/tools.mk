@@ -32,6 +32,11 @@ define equivalence_reference
 gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out --findings $(3).findings -o $(3) $(4) > $(5) 2>&1
 endef
 
+# The same with every port kept, against a synthesized netlist that has them all
+define equivalence_reference_all_ports
+gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --findings $(3).findings -o $(3) $(4) > $(5) 2>&1
+endef
+
 # Equivalence proof: eqcheck, run inside its own folder from a job file of tools/equiv
 define equivalence_proof
 cd $(1) && timeout 1200 eqcheck --config $(2) > $(3) 2>&1
