@@ -11,9 +11,10 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
 .PHONY: check-alarm-count power-groups check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
-	check-abstract checks manifest
+	check-abstract check-rtl-equivalence checks manifest
 
 CHECK_TARGETS := check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
+	check-rtl-equivalence \
 	check-abstract
 
 checks: $(CHECK_TARGETS)
@@ -331,3 +332,32 @@ RELEASE_DIR := build/release
 
 manifest:
 	python3 scripts/manifest.py $(RELEASE_DIR)/manifest.txt
+
+# RTL AGAINST AN EARLIER RELEASE
+# The slice's RTL, synthesized in a folder of its own, proved equal to the RTL of the release named by its
+# commit, from reset. With the flow's own proof of the placed netlist against this RTL, an RTL change that keeps
+# every register is proved against the release.
+RTL_RELEASE ?= ea80fe4
+RTL_EQUIVALENCE_DIR := $(CHECK_DIR)/rtl_equivalence
+
+check-rtl-equivalence:
+	@rm -rf $(RTL_EQUIVALENCE_DIR)
+	@mkdir -p $(RTL_EQUIVALENCE_DIR)/in $(RTL_EQUIVALENCE_DIR)/release/rtl $(RTL_EQUIVALENCE_DIR)/synth
+	@for file in $(SLICE_RTL); do \
+		git show $(RTL_RELEASE):$$file > $(RTL_EQUIVALENCE_DIR)/release/$$file \
+			|| { echo "FAIL check-rtl-equivalence: $$file is not in $(RTL_RELEASE)"; exit 1; }; \
+	done
+	cp $(CELL_LIBERTY) $(BANK_LIBERTY) $(RTL_EQUIVALENCE_DIR)/in/
+	LEVEL=pcr_slice SYNTH_DIR=$(RTL_EQUIVALENCE_DIR)/synth RTL_FILES="$(RTL_FILES)" NUM=4 \
+		$(call synthesize,$(RTL_EQUIVALENCE_DIR)/synth/synth.log) \
+	  || { tail -n 20 $(RTL_EQUIVALENCE_DIR)/synth/synth.log; echo "FAIL check-rtl-equivalence: synthesis stopped"; exit 1; }
+	cp $(RTL_EQUIVALENCE_DIR)/synth/synth.v $(RTL_EQUIVALENCE_DIR)/in/netlist.v
+	cd $(RTL_EQUIVALENCE_DIR)/release && $(call equivalence_reference_all_ports,pcr_slice,$(CELL_LIBERTY) $(BANK_LIBERTY),../in/release.v,$(SLICE_RTL),../release.log) \
+	  || { tail -n 20 $(RTL_EQUIVALENCE_DIR)/release.log; echo "FAIL check-rtl-equivalence: no reference of $(RTL_RELEASE)"; exit 1; }
+	cp tools/equiv/pcr_slice_rtl.yaml $(RTL_EQUIVALENCE_DIR)/job.yaml
+	@folder=$$(cd $(RTL_EQUIVALENCE_DIR) && pwd -P); \
+	$(call equivalence_proof,$$folder,job.yaml,proof.log); \
+	status=$$?; \
+	tail -n 1 $$folder/proof.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $$folder/proof.log; echo "FAIL check-rtl-equivalence: not proved against $(RTL_RELEASE) (exit $$status)"; exit 1; fi; \
+	echo "PASS check-rtl-equivalence: the slice's synthesized RTL equals the RTL of $(RTL_RELEASE)"
