@@ -119,11 +119,11 @@ STAGE_SCRIPTS := flow/stage.tcl flow/timing.tcl
 # of its own. The first script of each list is the one that runs.
 ifeq ($(LEVEL),pcr_top)
 CTS_SCRIPTS := flow/top_cts.tcl flow/top_trunk.tcl flow/top_clock.tcl
-ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock.tcl scripts/scale_spef.py
+ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock.tcl flow/routed_eco.tcl scripts/scale_spef.py
 FINISH_SCRIPTS := flow/top_finish.tcl flow/top_clock.tcl
 else
 CTS_SCRIPTS := flow/cts.tcl
-ROUTE_SCRIPTS := flow/route.tcl $(ROUTED_REPAIR)
+ROUTE_SCRIPTS := flow/route.tcl flow/routed_eco.tcl $(ROUTED_REPAIR)
 FINISH_SCRIPTS := flow/finish.tcl
 endif
 

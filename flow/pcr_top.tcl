@@ -61,6 +61,9 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
 set tree_max_skew 0.15                ;# inside one branch, of the 0.2 ns between the top's branches
 set sram_skew_limit 0.10              ;# stats memory clock pins against the register target
+set read_register_pattern {u_stats.p2_read_q*}  ;# registers of the stats memories' read data
+set read_register_lag 0.15            ;# their clock after the register target, inside the top's 0.2 ns share
+set read_register_buffer sg13g2_buf_2
 set tree_setup_margin 0.05
 set repair_margin 15                  ;# percent of the slew and load limits
 set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner

@@ -67,10 +67,18 @@ step detailed_route
 # The bank inputs lost up to 0.12 ns of hold between the global routes and extraction, where the bank
 # address wires came out shorter than their routes had promised. Hold and setup are repaired once more on
 # the extracted routes, by the router's own step for it, named in the tool settings.
+# A repair that changes nets takes their detailed wires off, so the router wires them again.
 if {[info exists ::env(ROUTED_REPAIR)]} {
   source $::env(ROUTED_REPAIR)
+  detailed_route \
+    -output_drc $dir/route_repair_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
   step routed_repair
 }
+
+source flow/routed_eco.tcl
 
 # ELECTRICAL MARGIN ON EXTRACTED ROUTES
 # Sign-off's extraction read one routed net 10% heavier than the router's own (310.7 fF against 283 fF at
@@ -116,6 +124,7 @@ proc electrical_eco {round} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  set touched_nets [dict merge $touched_nets [unwired_nets]]
   puts "electrical ECO round $round: [llength $touched] cells added or resized, [dict size $touched_nets] nets routed again"
   global_route -end_incremental -congestion_report_file $::dir/congestion_eco$round.rpt
   if {[dict size $touched_nets] == 0} { return 0 }
@@ -136,7 +145,6 @@ step electrical_eco
 # of 0.2 to 0.3 pF, and met setup by 0.08 ns on the nominal extraction but missed by 0.2 ns at sign-off's slow
 # corner. Setup and then hold are repaired once more on copies of the extraction scaled to sign-off's corners,
 # in ECO rounds.
-source flow/routed_eco.tcl
 extract_for_timing
 foreach round {1 2 3} {
   if {[timing_eco setup $::tree_setup_margin $round] == 0} {

@@ -11,6 +11,21 @@ proc extract_for_timing {} {
   }
 }
 
+# Signal nets with two or more pins and no detailed wire. A repair can take the wires off nets that it tried
+# and then left as they were, so these are routed again with the nets that it did change.
+proc unwired_nets {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
 # TIMING REPAIR ON EXTRACTED ROUTES
 # One round repairs setup or hold with every placed cell locked, legalizes what it added or resized, routes the
 # nets on their pins again and extracts once more. It returns the number of nets routed again.
@@ -55,6 +70,7 @@ proc timing_eco {check margin round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set nets [dict merge $nets [unwired_nets]]
   puts "$check ECO round $round: [llength $touched] cells added or resized, [dict size $nets] nets routed again"
   global_route -end_incremental
   if {[dict size $nets] == 0} {

@@ -164,6 +164,47 @@ foreach round {1 2 3} {
 }
 step sram_clock_pins
 
+# STATS READ REGISTERS
+# At 7.5 ns the memories' read data reaches its registers with no room for wire, cells or a late memory clock
+# (memory 6.93 ns, setup 0.33, uncertainty 0.225 and derate 0.09 at slow). The memory clock pins stay at the
+# register target, inside their 0.1 ns share, and the read registers are clocked later instead: a buffer goes in
+# front of them on each leaf net until their mean arrival is read_register_lag after the register target. Their
+# own paths onwards into the update pipeline had 1.5 ns to spare.
+foreach round {1 2 3} {
+  set core [core_branches]
+  set registers {}
+  set readers {}
+  foreach iterm [dict get $core stats sinks] {
+    if {[[[$iterm getInst] getMaster] getName] eq $stats_master} {
+      continue
+    }
+    if {[string match $read_register_pattern [[$iterm getInst] getName]]} {
+      lappend readers $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set target [branch_mean $registers slow]
+  set lag [expr {[branch_mean $readers slow] - $target}]
+  puts [format "stats read registers: %d at %+.3f ns from the register target %.3f" [llength $readers] $lag $target]
+  if {$lag >= $read_register_lag - $latency_tolerance} {
+    break
+  }
+  set by_net [dict create]
+  foreach iterm $readers {
+    dict lappend by_net [[$iterm getNet] getName] [get_full_name [sta::db_to_sta_pin $iterm]]
+  }
+  set index 0
+  dict for {net pins} $by_net {
+    set name stats_read_lag_${round}_$index
+    insert_buffer -buffer_cell $read_register_buffer -load_pins $pins -buffer_name $name -net_name $name
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+step stats_read_registers
+
 report_stage $dir tree
 report_corners $dir tree
 write_trunk_report $dir/tree_trunk.rpt
