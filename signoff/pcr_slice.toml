@@ -70,8 +70,8 @@ committed = "views/pcr_slice_*.lib"
 built = "build/pcr_slice/views/pcr_slice_*.lib"
 
 # POWER GOAL
-# The power plan estimated that the local clock gates take the slices' standard-cell power down by about 39% at
-# full load; held to sign-off's own figure of release 1.1 (11.62 mW), that is 7.1 mW.
+# The speed plan scales release 1.2's figure (5.074 mW at 8.333 ns) to 7.5 ns and adds its estimate of the
+# repairs, at most 3.6% of the scaled power: 5.074 x 8.333 / 7.5 x 1.036 = 5.84 mW, so 5.9 mW.
 [[goal]]
 figure = "power_mw"
-max = 7.1
+max = 5.9

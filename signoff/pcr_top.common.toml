@@ -188,8 +188,8 @@ committed = "views/pcr_top_*.lib"
 built = "build/pcr_top/views/pcr_top_*.lib"
 
 # POWER GOAL
-# The power plan leaves the top's own cells as they are and takes the slices down to their goal: release 1.1's
-# 93.68 mW less four times the slice's 4.5 mW saving at its goal is 75.6 mW.
+# The speed plan scales release 1.2's figure (65.921 mW at 8.333 ns) to 7.5 ns and adds its estimate of the
+# repairs, at most 3.6% of the scaled power: 65.921 x 8.333 / 7.5 x 1.036 = 75.9 mW, so 76.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 75.6
+max = 76.0
