@@ -277,17 +277,26 @@ trunk-report:
 	@echo "trunk report: $(CHECK_DIR)/trunk_report.txt"
 
 # FLAT TIMING
-# The top and all four slice copies in one timer session, each copy with its own parasitics, in both modes.
+# The top and all four slice copies in one timer session, each copy with its own parasitics, one session for each
+# mode and corner. Port budgets count from the register that the top's sign-off run picked for each clock at that
+# corner, read from that run's constraints as it applied them, so port paths are judged flat against the same
+# reference. The run must have timed this very layout.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
-FLAT_SDC_DIR ?= constraints
+SIGNOFF_TOP_RUN ?= build/signoff/pcr_top
+FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+corner_folder = $(patsubst $(1):%,%,$(filter $(1):%,$(FLAT_CORNERS)))
 
-define flat_mode
-LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CHECK_MODE=$(1) CHECK_SDC=$(FLAT_SDC_DIR)/pcr_top.$(1).sdc \
-	CHECK_REPORT=$(FLAT_DIR)/$(1).rpt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
+define flat_session
+sed -n 's/.*-clock \[get_clocks {\([a-z_]*\)}\].*-reference_pin \[get_pins {\([^}]*\)}\].*/\1 \2/p' \
+	$(SIGNOFF_TOP_RUN)/timing/$(1)/$(call corner_folder,$(2))/effective.sdc | sort -u > $(FLAT_DIR)/$(1).$(2).references
+python3 scripts/flat_sdc.py constraints/pcr_top.$(1).sdc $(FLAT_DIR)/$(1).$(2).references $(FLAT_DIR)/$(1).$(2).sdc \
+	|| { echo "FAIL check-flat-timing: no flat constraints for $(1) at $(2)"; exit 1; }
+LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(FLAT_DIR)/$(1).$(2).sdc \
+	CHECK_REPORT=$(FLAT_DIR)/$(1).$(2).rpt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
 	CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final/final.v CHECK_TOP_SPEF=$(CHECK_TOP_DIR)/final/final.spef \
 	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
-	$(call check_layout,flow/check_flat_timing.tcl,$(FLAT_DIR)/$(1).log) \
-	|| { tail -n 20 $(FLAT_DIR)/$(1).log; echo "FAIL check-flat-timing: the $(1) mode did not run"; exit 1; }
+	$(call check_layout,flow/check_flat_timing.tcl,$(FLAT_DIR)/$(1).$(2).log) \
+	|| { tail -n 20 $(FLAT_DIR)/$(1).$(2).log; echo "FAIL check-flat-timing: the $(1) mode at $(2) did not run"; exit 1; }
 endef
 
 check-flat-timing:
@@ -297,15 +306,21 @@ check-flat-timing:
 	fi
 	$(call need,check-flat-timing,$(CHECK_TOP_DIR)/final/final.spef build/pcr_slice/final/final.spef)
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.rpt
-	$(call flat_mode,func)
-	$(call flat_mode,shift)
-	@cat $(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt
-	@awk '$$4 == "internal" { read++; if ($$6 < 0) missed++ } END { \
-		if (read == 0) { print "FAIL check-flat-timing: no register slack read"; exit 1 } \
-		if (missed) { print "FAIL check-flat-timing: " missed " of " read " register path groups negative"; exit 1 } \
-		print "PASS check-flat-timing: register paths meet setup and hold flat in both modes at slow and fast" }' \
-		$(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt
+	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.references $(FLAT_DIR)/*.sdc
+	@cmp -s $(SIGNOFF_TOP_RUN)/layout/final.def $(CHECK_TOP_DIR)/final/final.def || { \
+		echo "FAIL check-flat-timing: $(SIGNOFF_TOP_RUN) has not timed this layout; run the top's sign-off first (--only slack serves)"; \
+		exit 1; }
+	@$(call flat_session,func,slow)
+	@$(call flat_session,func,fast)
+	@$(call flat_session,shift,slow)
+	@$(call flat_session,shift,fast)
+	@cat $(FLAT_DIR)/*.references | sort -u | sed 's/^/reference /'
+	@cat $(FLAT_DIR)/func.slow.rpt $(FLAT_DIR)/func.fast.rpt $(FLAT_DIR)/shift.slow.rpt $(FLAT_DIR)/shift.fast.rpt
+	@awk '{ read++; if ($$6 < 0) { missed++; print "miss " $$0 } } END { \
+		if (read == 0) { print "FAIL check-flat-timing: no slack read"; exit 1 } \
+		if (missed) { print "FAIL check-flat-timing: " missed " of " read " path groups negative"; exit 1 } \
+		print "PASS check-flat-timing: register and port paths meet setup and hold flat in both modes at slow and fast" }' \
+		$(FLAT_DIR)/func.slow.rpt $(FLAT_DIR)/func.fast.rpt $(FLAT_DIR)/shift.slow.rpt $(FLAT_DIR)/shift.fast.rpt
 
 # SLICE ABSTRACT
 # The slice's LEF as the top reads it: signal pins on the south edge facing the spine, obstructions over its

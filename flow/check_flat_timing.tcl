@@ -2,14 +2,15 @@ source flow/setup.tcl
 set report_file $::env(CHECK_REPORT)
 set mode $::env(CHECK_MODE)
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
-set scenes {slow fast}
+set scenes [list $::env(CHECK_CORNER)]
+set extracted_cap_factors [dict filter $extracted_cap_factors key $::env(CHECK_CORNER)]
 
 source flow/flat_design.tcl
 
 # SLACK
-# Paths between registers, macros and slice registers included, are judged. Paths from and to ports are listed
-# apart, because flat the port budgets count from the mean arrival over all registers, slice registers included,
-# which is not the reference that the top's own sign-off uses.
+# Paths between registers, macros and slice registers included, and paths from and to the ports are judged. The
+# constraints are the top's, with each port budget counted from the register that the top's own session picks
+# at this corner, so the port paths have the reference that the top's sign-off uses.
 set out [open $report_file w]
 set registers [all_registers]
 foreach corner_name $scenes {
@@ -29,8 +30,10 @@ foreach corner_name $scenes {
       }
     }
     report_checks -path_delay $delay -scenes $corner_name -from $registers -to $registers -group_path_count 5 \
-      -sort_by_slack -digits 3 -fields {slew cap fanout} > [file rootname $report_file].$corner_name.$side.rpt
+      -sort_by_slack -digits 3 -fields {slew cap fanout} > [file rootname $report_file].$side.rpt
+    report_checks -path_delay $delay -scenes $corner_name -group_path_count 5 \
+      -sort_by_slack -digits 3 -fields {slew cap fanout} > [file rootname $report_file].$side.all.rpt
   }
 }
 close $out
-puts "flat timing: $mode written to $report_file"
+puts "flat timing: $mode at $::env(CHECK_CORNER) written to $report_file"
