@@ -165,10 +165,12 @@ check-utilization:
 	echo "PASS check-utilization: both levels within their starting utilization"
 
 # IDLE OVER FULL POWER
-# The bench's workload run on the netlists, the simulator's own dump of every net, and the router's power
-# analysis once for each window that the run reports. Without a routed top the top's wires carry no parasitics.
+# The bench's workload run at the grade's core period on the netlists, the simulator's own dump of every net, and
+# the router's power analysis once for each window that the run reports. Full load is bounded by POWER_LOAD_LIMIT. Without a routed top the top's wires carry no parasitics.
 # The netlists and parasitics are copied first, so that a layout rebuilt meanwhile cannot mix into the figure.
 POWER_DIR := $(CHECK_DIR)/power
+POWER_TEST ?= +test=133mhz/workload +period_ns=7.5
+POWER_LOAD_LIMIT ?= 58.3
 SLICE_SPEF ?= build/pcr_slice/final/final.spef
 TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),$(CHECK_TOP_DIR)/final/final.spef)
 POWER_ESTIMATE := $(if $(TOP_SPEF),,placed top netlist without parasitics)
@@ -195,7 +197,7 @@ check-power:
 	$(if $(TOP_SPEF),cp $(TOP_SPEF) $(POWER_DIR)/pcr_top.spef)
 	@printf '%s\n' $(KIT_MODEL_FILES) $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/pcr_top.v \
 		$(CHECK_TB_DIR)/pcr_bank_fault.sv $(CHECK_TB_DIR)/pcr_tb.sv > $(POWER_DIR)/files.f
-	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/workload.vcd,$(POWER_DIR)/sim.log) \
+	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,$(POWER_TEST),$(POWER_DIR)/workload.vcd,$(POWER_DIR)/sim.log) \
 		|| { grep -v warning $(POWER_DIR)/sim.log | tail -n 20; echo "FAIL check-power: the workload run failed"; exit 1; }
 	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "FAIL check-power: the workload run did not pass"; exit 1; }
 	@windows=$$(python3 scripts/check_power.py windows --log $(POWER_DIR)/sim.log) || { echo "$$windows"; exit 1; }; \
@@ -206,7 +208,8 @@ check-power:
 	wait $$load || exit 1; \
 	wait $$idle || exit 1
 	python3 scripts/check_power.py judge --load $(POWER_DIR)/load.rpt --idle $(POWER_DIR)/idle.rpt \
-		--estimate "$(POWER_ESTIMATE)" | tee $(POWER_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
+		--estimate "$(POWER_ESTIMATE)" $(if $(POWER_LOAD_LIMIT),--load-limit-mw $(POWER_LOAD_LIMIT)) \
+		| tee $(POWER_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
 	@rm -f $(POWER_DIR)/workload.vcd
 
 # POWER BY GROUP
@@ -217,7 +220,7 @@ power-groups: SHELL := /bin/bash
 power-groups:
 	$(call need,power-groups,$(POWER_DIR)/load.instances $(POWER_DIR)/idle.instances $(POWER_DIR)/files.f \
 		$(POWER_DIR)/pcr_top.v $(POWER_DIR)/pcr_slice.v $(POWER_DIR)/sim.log)
-	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,+test=workload,$(POWER_DIR)/groups.vcd,$(POWER_DIR)/groups_sim.log) \
+	$(call simulate_netlist_activity,pcr_tb,$(POWER_DIR)/files.f,$(POWER_TEST),$(POWER_DIR)/groups.vcd,$(POWER_DIR)/groups_sim.log) \
 		|| { grep -v warning $(POWER_DIR)/groups_sim.log | tail -n 20; echo "FAIL power-groups: the workload run failed"; exit 1; }
 	@grep -q "^BENCH PASS" $(POWER_DIR)/groups_sim.log || { echo "FAIL power-groups: the workload run did not pass"; exit 1; }
 	@windows=$$(python3 scripts/check_power.py windows --log $(POWER_DIR)/groups_sim.log) || { echo "$$windows"; exit 1; }; \

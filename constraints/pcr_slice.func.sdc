@@ -25,9 +25,9 @@ set core_outside [at_mean_arrival core]
 
 # SPINE PORTS
 # Requests run from the dispatcher and results to the stats merge along up to 4.5 mm of spine in one cycle. Of the
-# 8.08 ns left after setup uncertainty, the top needs about 0.5 ns clock to output, 1.0 ns for 4.5 mm of repeated
-# wire at 0.2 ns/mm with derate, and up to 0.7 ns of skew between its branch and the slice. It gets 6.0 ns, which
-# leaves the slice 2.08 ns for its port buffer, up to 0.3 mm to the boundary flop and setup. No hold credit is taken
+# 7.275 ns left after setup uncertainty, the top gets 6.0 ns, which leaves the slice 1.275 ns for its port buffer,
+# a short wire to the boundary flop and setup. The top cannot give more: its side of the slice outputs into the
+# dispatcher's credit counters had 0.15 ns to spare at 7.5 ns. No hold credit is taken
 # for the top's wire, so the boundary flops keep their margin against the skew between levels.
 set spine_inputs [get_ports {req_valid req_lookup req_row* req_tag* req_time* req_bearer* ctl_bucket* res_credit}]
 set spine_outputs [get_ports {req_credit bucket_seen* sweep_done res_valid res_loss res_bearer* res_delay* evt_* busy}]
@@ -39,7 +39,7 @@ set_output_delay {*}$core_outside -min 0.0 $spine_outputs
 # RESET
 # The reset is released by the top's synchronizer beside the clock root and crosses the spine like a request.
 # Inside the slice it fans out to every flop through about five buffer levels (fanout 8), so the slice keeps
-# 4.08 ns of the 8.08 ns and the top gets 4.0 ns.
+# 3.275 ns of the 7.275 ns and the top gets 4.0 ns.
 set_input_delay {*}$core_outside -max 4.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 

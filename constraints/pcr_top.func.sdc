@@ -59,9 +59,9 @@ set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 # but their paths exist in this mode, so each keeps a quarter of its clock period outside the block.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core_outside -max 2.08 $core_chains
+set_input_delay {*}$core_outside -max 1.875 $core_chains
 set_input_delay {*}$core_outside -min 0.0 $core_chains
-set_output_delay {*}$core_outside -max 2.08 $core_chain_outputs
+set_output_delay {*}$core_outside -max 1.875 $core_chain_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_chain_outputs
 
 set_input_delay {*}$tap_a_outside -max 1.6 [get_ports {scan_in[10]}]

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--idle", help="power report of the idle window")
     parser.add_argument("--memories", type=int, default=19, help="memory instances expected in each report")
     parser.add_argument("--estimate", default="", help="why the figure is only an estimate")
+    parser.add_argument("--load-limit-mw", type=float, help="bound on the standard-cell power at full load")
     arguments = parser.parse_args()
 
     try:
@@ -100,6 +101,12 @@ def main():
     note = f" (estimate: {arguments.estimate})" if arguments.estimate else ""
     verdict = "PASS" if ratio <= LIMIT else "FAIL"
     print(f"{verdict} power: idle over full-load standard-cell power {ratio * 100:.1f}% (limit {LIMIT * 100:.0f}%){note}")
+    if arguments.load_limit_mw is not None:
+        within = load[3] * 1e3 <= arguments.load_limit_mw
+        print(f"{'PASS' if within else 'FAIL'} power: full-load standard-cell power {load[3] * 1e3:.3f} mW "
+              f"(limit {arguments.load_limit_mw:.1f} mW){note}")
+        if not within:
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

@@ -56,7 +56,7 @@ stage = "layout"
 reason = "scan flops and chains are added after the floorplan, and the RTL ties the scan outputs low"
 
 [power]
-workload = "test=133mhz/workload"
+workload = "+test=133mhz/workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
