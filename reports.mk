@@ -3,7 +3,7 @@
 # WORST PATHS
 # The five worst setup and hold paths of the routed level in each mode and corner, one session each, timed as in
 # the flow's final reports. They read what the flow left in build/ and start no flow step.
-PATH_DIR := $(BUILD_DIR)/reports
+PATH_DIR ?= $(BUILD_DIR)/reports
 PATH_PARTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_DIR)/paths.$(mode).$(corner).txt))
 
 paths: $(PATH_DIR)/worst_paths.txt
@@ -70,3 +70,24 @@ classes-flat:
 	{ echo "Failing endpoints of the flat design by class, written by make classes-flat (flow/flat_classes.tcl) at commit $$(git rev-parse --short HEAD)."; \
 	echo "Timed on the flow's extraction of each level with 12% more capacitance at the slow corner and 12% less at the fast one."; \
 	cat $(FLAT_CLASS_DIR)/func.txt $(FLAT_CLASS_DIR)/shift.txt; } > $(FLAT_CLASS_DIR)/endpoint_classes.txt
+
+# THE 120 MHZ CLOCK
+# The layouts of the 7.5 ns grade timed with the core clock at 8.333 ns and its 0.25 ns setup uncertainty, every
+# other constraint as it is (the crossings stay bounded at 7.5 ns), for the block's figures at 120 MHz.
+GRADE_120_SDC := build/sdc_120mhz
+export PATHS_SDC_DIR
+
+.PHONY: paths-120mhz
+paths-120mhz:
+	@mkdir -p $(GRADE_120_SDC)
+	@for file in constraints/*.sdc; do \
+		sed -e 's/-name core -period 7.5 /-name core -period 8.333 /' \
+			-e 's/-setup 0.225 \[get_clocks core\]/-setup 0.25 [get_clocks core]/' $$file > $(GRADE_120_SDC)/$$(basename $$file); \
+	done
+	@for level in pcr_slice pcr_top; do \
+		grep -q -- "-name core -period 8.333 " $(GRADE_120_SDC)/$$level.func.sdc \
+			&& grep -q -- "-setup 0.25 \[get_clocks core\]" $(GRADE_120_SDC)/$$level.func.sdc \
+			|| { echo "FAIL paths-120mhz: the core clock of $$level was not set to 8.333 ns"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory LEVEL=pcr_slice PATH_DIR=build/pcr_slice/reports_120mhz PATHS_SDC_DIR=$(GRADE_120_SDC) paths
+	$(MAKE) --no-print-directory LEVEL=pcr_top PATH_DIR=build/pcr_top/reports_120mhz PATHS_SDC_DIR=$(GRADE_120_SDC) paths
