@@ -60,9 +60,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8               ;# the kit's fanout limit binds the leaves too
 set tree_max_skew 0.15                ;# inside one branch, of the 0.2 ns between the top's branches
+# Left to itself at 7.5 ns, the tree builder aimed at sharper edges than at 8.333 ns (70 against 86 ps at the
+# stats registers) and took three times as many 16x leaf buffers, which cost 2.5 mW at full load.
+set tree_max_slew 0.1                 ;# ns at register clock pins, about release 1.2's edges
 set sram_skew_limit 0.10              ;# stats memory clock pins against the register target
 set read_register_pattern {u_stats.p2_read_q*}  ;# registers of the stats memories' read data
-set read_register_lag 0.15            ;# their clock after the register target, inside the top's 0.2 ns share
+set read_register_lag 0.24            ;# their clock after the register target: two leaf buffers; skew stays far inside 0.7 ns
 set read_register_buffer sg13g2_buf_2
 set tree_setup_margin 0.05
 set repair_margin 15                  ;# percent of the slew and load limits

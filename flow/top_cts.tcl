@@ -103,7 +103,8 @@ clock_tree_synthesis \
   -clk_nets $tree_nets \
   -buf_list $tree_buffers \
   -sink_clustering_size $tree_cluster_size \
-  -max_skew $tree_max_skew
+  -max_skew $tree_max_skew \
+  -max_slew $tree_max_slew
 report_cts -out_file $dir/cts.rpt
 step clock_tree
 
