@@ -65,7 +65,8 @@ set tree_max_skew 0.15                ;# inside one branch, of the 0.2 ns betwee
 set tree_max_slew 0.1                 ;# ns at register clock pins, about release 1.2's edges
 set sram_skew_limit 0.10              ;# stats memory clock pins against the register target
 set read_register_pattern {u_stats.p2_read_q*}  ;# registers of the stats memories' read data
-set read_register_lag 0.24            ;# their clock after the register target: two leaf buffers; skew stays far inside 0.7 ns
+set sram_read_lead 0.09              ;# read port clock pins may lead the register target by this much, inside the share
+set read_register_lag 0.12            ;# their clock after the register target: one leaf buffer, as the 0.7 ns skew allows
 set read_register_buffer sg13g2_buf_2
 set tree_setup_margin 0.05
 set repair_margin 15                  ;# percent of the slew and load limits

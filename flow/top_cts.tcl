@@ -133,8 +133,9 @@ foreach net $trunk_nets {
 }
 
 # STATS MEMORY CLOCK PINS
-# The memories' read paths have no room for an early clock, so a small buffer goes in front of each memory
-# clock pin that is still more than half its limit ahead of the registers.
+# The tree puts the memory clock pins ahead of the registers. A small buffer goes in front of each write port
+# clock pin that is still more than half its limit ahead, and of each read port clock pin that is more than
+# sram_read_lead ahead: at 7.5 ns the read path needs the early clock that the share allows.
 foreach round {1 2 3} {
   set core [core_branches]
   set registers {}
@@ -151,7 +152,8 @@ foreach round {1 2 3} {
   foreach iterm $srams {
     set pin [sta::db_to_sta_pin $iterm]
     lassign [edge_arrival $pin core slow] early late
-    if {$mean - ($early + $late) / 2 > $sram_skew_limit / 2} {
+    set allowed [expr {[[$iterm getMTerm] getName] eq "A_CLK" ? $sram_read_lead : $sram_skew_limit / 2}]
+    if {$mean - ($early + $late) / 2 > $allowed} {
       set late_enough 0
       set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
       insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_full_name $pin] -buffer_name $name -net_name $name

@@ -34,8 +34,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 2.08]
-output_ns = [0.0, 2.08]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
