@@ -369,3 +369,113 @@ trunk, ATPG capture or timed simulation.
      - ``check-clocks``, which fails on the fault case
        ``clocks/local_gate_on_scan_mode.tcl``. Passes on both rebuilt layouts (run r10)
 
+
+Release 1.3 speed plan
+----------------------
+
+The review took the requirements, the specification, the interface
+specification and the speed plan, and worked the plan through concrete cases:
+the oldest-hit select against release 1.2's loop for all 16 hit patterns at
+each of the four current banks (an exhaustive check in Python, with and
+without a lookup), bad-parity rows among hits, forwarding across the three
+write stages, same-row inserts and lookups, a lookup in the cycle after the
+sweep reads its row, a bucket change between launch and compare, each reset
+alone, the first cycle after a regional gate opens, scan shift, hold at fast
+on the new short paths, the budget sums at 7.5 ns and the power bound. It
+recomputed every class from the terms of the baseline's class reports and read
+the kit's SRAM views for the memory figures. It ran no flow, sign-off or
+simulation. Cases that showed no fault: hits in several banks, bad parity,
+forwarding, the same-row and sweep races, the resets, the gate opening, scan
+shift, hold at fast, the skew shares and the crossings' bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - SP-1 The memory reads do not close with the planned clock offsets
+     - The statistics read has no cell or wire left: memory 6.930 + setup
+       0.326 + uncertainty 0.225 + clock derate 0.092 = 7.573 ns, so the
+       planned 0.05 ns early memory clock leaves -0.023 ns on all 96
+       endpoints, and 0.073 ns of lead would only break even. The bank read
+       closes only because the bank clocks already arrive 0.055 ns early. The
+       plan's floor of 7.25 ns for a one-cycle read is in fact 7.52 to 7.57 ns
+     - serious
+     - The 96 statistics read registers are clocked after the register
+       target by a buffer on each leaf net (+0.131 ns), and the read port
+       clock pins, which the flow had padded to the target, are left up to
+       0.09 ns early (-0.078 to -0.086 ns), inside the 0.1 ns share. Two
+       buffer levels alone (+0.226 ns) met timing but took the skew over all
+       core sinks to 0.755 ns. The floor in the plan is corrected
+     - Top sign-off setup at slow: the memory read class is empty, worst
+       path +0.110 ns; ``check-clocks`` core skew 0.676 ns against 0.7;
+       trunk report SRAM offsets (run r15)
+   * - SP-2 The one-hot select is defined only for a lookup that hits
+     - Taken literally, a sweep of a live row in the retiring bank would
+       report its loss with the bearer of another bank and clear nothing,
+       and an insert of a new tag would write nothing. A lookup that misses
+       would load ``result_bearer_q`` and ``row_timestamp_q`` with zero where
+       release 1.2 loads the target row's fields
+     - minor (the RTL falls back to the target)
+     - The current bank is chosen whenever no older bank hits, hit or not,
+       and every insert, sweep and missing lookup takes the target, so the
+       choice also never waits for the OR of the hits
+     - ``make check-rtl-equivalence``: the synthesized slice equals release
+       1.2's RTL from reset (passes; reports not equivalent with the age
+       order reversed). Bench runs window, duplicates, same_row and
+       reset_core pass at 7.5 ns (run r13)
+   * - SP-3 An early memory clock eases SRAM input hold
+     - The plan said input hold grows where the memory clock moves early. At
+       an SRAM input the hold slack is launch plus data less memory clock
+       and hold, so an earlier memory clock raises it; acting on the sentence
+       would add delay cells for nothing
+     - minor
+     - The sentence is removed and the SRAM hold margin stays. The memory
+       clocks no longer move
+     - Sign-off hold at fast in both modes: top +0.067 ns, slice +0.131 ns
+       (run r15)
+   * - SP-4 The reset budget and two class rows leave out terms
+     - The slice's reset tree takes 3.332 ns with wires, recovery, skew and
+       derate, not 2.94 ns, against 3.275 ns. The delay subtract row left out
+       0.067 ns of wire and the slice output row 0.024 ns
+     - minor
+     - The budget and rows are corrected in the plan
+     - Sign-off recovery at slow and removal at fast in the slice: +0.296
+       and +0.136 ns after the repair at 7.5 ns, with no reset spine (run
+       r15)
+   * - SP-5 Three logic classes fall outside the resynthesis rule
+     - The statistics update (30 cells, -0.048 ns), the tap A FIFO read
+       (27 cells, -0.062 ns) and the flat FIFO class (0.393 ns of room at
+       8.333 ns) meet neither condition of the plan's rule and had no
+       estimate; the requirements name the forwarding loop as a critical
+       path
+     - minor
+     - They were left to the same run at 7.5 ns, with a registered
+       saturation flag beside ``w_data_q`` as the next fix for the update
+       loop if it failed
+     - Top and flat setup at slow: both classes empty, top worst path
+       +0.110 ns, ``check-flat-timing`` passes (run r15)
+   * - SP-6 The scan port budget and the slice's comments keep 8.333 ns
+     - The top's constraints kept 2.08 ns (a quarter of 8.333 ns) on the
+       core chains' scan ports, where the plan says 1.875 ns, and the slice's
+       constraints derived their split from 8.08 ns
+     - minor
+     - 1.875 ns, and the written reasons derived from 7.275 ns
+     - Sign-off ``sdc``: it failed on the top while the configuration kept
+       2.08 ns against the constraints' 1.875 ns, and passes with both at
+       1.875 ns (run r15)
+   * - SP-7 Documents keep 8.333 ns figures that the grade changes
+     - The interface specification divided the header interval by
+       8.333 ns, gave ``core_clk`` as 120 MHz and 15 Mpps, and the reset
+       bucket period as 1 ms: at 7.5 ns it is 0.9 ms, and a 1.9 ms delay that
+       always matched at 120 MHz may be reported as a loss
+     - minor
+     - The interface specification, the specification and the integration
+       notes give both grades, and the integration notes state the window in
+       time at both
+     - Document only. The bench's ``header_interval_cycles`` at 7.5 ns is
+       8.00 (run r13)

@@ -7,11 +7,12 @@ Azores-PCR integration notes
 and ``VSS`` on horizontal TopMetal2 straps across the whole block. Its own
 signals are routed on Metal2 to TopMetal1, and its abstract obstructs every
 layer from Metal1 to TopMetal2 over the whole outline, so no chip-level signal
-crosses it. Release 1.2 is the block to integrate. It has the function, ports
-and registers of release 1.1, rebuilt from the RTL with local clock gates
-inside the slice, on outlines derived again from the smaller cell area. Its
-sign-off figures are given in the release 1.2 record (run r11). How it
-differs from earlier releases and the open items are listed at the end.
+crosses it. Release 1.3 is the block to integrate: the 133 MHz speed grade,
+with the core clock at 7.5 ns. It has the function, ports and registers of
+release 1.2, rebuilt from the RTL on the same outlines. Release 1.2 stays the
+120 MHz block. The release 1.3 sign-off figures are in its release record,
+and how it differs from earlier releases and the open items are listed at the
+end.
 
 The slices sit side by side along the north edge, with the spine below them
 and the statistics SRAMs on its south edge. The outlines and placements are
@@ -287,7 +288,7 @@ clock arrival at the block's port registers:
      - 8 ns each way
    * - ``scan_in``, ``scan_out``, functional mode
      - the chain's clock
-     - a quarter period (2.08, 1.6 and 5.0 ns), since the paths exist
+     - a quarter period (1.875, 1.6 and 5.0 ns), since the paths exist
    * - resets
      - none
      - asynchronous, bounded by one period of the fastest clock that reads them
@@ -305,7 +306,7 @@ All four clocks are unrelated. The block has no PLL or divider of its own.
      - Period (ns)
      - Source
    * - ``core_clk``
-     - 8.333
+     - 7.5 (8.333 in release 1.2)
      - PLL beside the southwest corner
    * - ``tap_a_clk``
      - 6.399
@@ -333,67 +334,123 @@ fast 1.32 V and -40 C.
      - Typical (ns)
      - Fast (ns)
    * - ``pcr_top`` ``core_clk``
-     - 4.37 to 4.58
-     - 2.78 to 2.94
-     - 1.90 to 2.02
+     - 4.21 to 4.53
+     - 2.62 to 2.81
+     - 1.74 to 1.87
    * - ``pcr_top`` ``tap_a_clk``
-     - 1.73 to 1.83
-     - 1.10 to 1.17
-     - 0.74 to 0.80
+     - 2.04 to 2.17
+     - 1.27 to 1.34
+     - 0.83 to 0.88
    * - ``pcr_top`` ``tap_b_clk``
-     - 2.05 to 2.17
-     - 1.31 to 1.39
-     - 0.88 to 0.94
+     - 1.99 to 2.12
+     - 1.23 to 1.31
+     - 0.80 to 0.86
    * - ``pcr_top`` ``pclk``
-     - 1.39 to 1.47
-     - 0.90 to 0.93
-     - 0.61 to 0.63
+     - 1.63 to 1.68
+     - 0.99 to 1.02
+     - 0.63 to 0.64
    * - ``pcr_slice`` ``core_clk``
-     - 1.27 to 1.44
-     - 0.82 to 0.94
-     - 0.57 to 0.65
+     - 1.29 to 1.47
+     - 0.81 to 0.90
+     - 0.52 to 0.58
 
 The figures below are from the project's checks of the routed layouts at
 sign-off's corners, which scale the capacitance of the nominal extraction by
 1.12 at slow and 0.88 at fast, with the early and late derates.
 
-Inside the top the core clock reaches each slice's clock port 2.77 to 3.10 ns
-after ``core_clk`` at slow (1.16 to 1.30 ns at fast), early by the slice's own
-insertion. The top's registers have a mean arrival, the register target, of
-4.325 ns at slow (1.802 ns at fast), and each slice's registers are aimed
-0.050 ns above it, half the spread of the slice's bank clock pins below its
-registers, so that the banks centre on the target. These figures are from the trunk report
+Inside the top the core clock reaches each slice's clock port 2.82 to 3.16 ns
+after ``core_clk`` at slow, early by the slice's own insertion. The top's
+registers have a mean arrival, the register target, of 4.317 ns at slow
+(1.791 ns at fast), and each slice's registers are aimed above it by half the
+spread of the slice's bank clock pins below its registers, so that the banks
+centre on the target. The 96 read registers of the statistics memories are
+clocked one leaf buffer (0.131 ns) after the target, and those memories' read
+port clock pins lead it by up to 0.09 ns, so that the read meets 7.5 ns. These figures are from the trunk report
 (``make trunk-report``). The clocks check (``make check-clocks``) measures a
-core insertion of at most 4.618 ns against the limit of 5.1 ns, and a skew
-over all core sinks, slice registers included, of 0.578 ns at slow against
-the limit of 0.7 ns. The tap trees reach at most 2.534 ns (skew 0.376 ns) and
-1.994 ns (skew 0.330 ns) against 2.7 and 0.5 ns.
+core insertion of at most 4.698 ns against the limit of 5.1 ns, and a skew
+over all core sinks, slice registers included, of 0.676 ns at slow against
+the limit of 0.7 ns. The tap trees reach at most 2.455 ns (skew 0.366 ns) and
+2.258 ns (skew 0.391 ns) against 2.7 and 0.5 ns.
 
 Inside the slice the registers behind local gates are balanced against the
-ungated ones. The clocks check of the slice gives an insertion of 1.304 to
-1.633 ns at slow over its registers and bank clock pins, against the slice's
-budget of 1.7 ns, and a skew of 0.329 ns against its share of 0.35 ns. The
+ungated ones. The clocks check of the slice gives an insertion of 1.273 to
+1.589 ns at slow over its registers and bank clock pins, against the slice's
+budget of 1.7 ns, and a skew of 0.316 ns against its share of 0.35 ns. The
 slice's clock record (``build/pcr_slice/final/final.clock``, and
 ``pcr_slice_slow.clock`` and ``pcr_slice_fast.clock`` beside its views) puts
 the four bank clock pins within 0.099 ns of the registers' mean at slow and
 0.036 ns at fast.
 
 The 22 clock pins of the 19 SRAMs, timed flat with the slices, lie within
-0.075 ns of the top's register target at slow and within 0.030 ns at fast,
-inside the budget of 0.1 ns. The earliest is bank 2 of ``u_slice_1`` at
-slow.
+0.083 ns of the top's register target at slow and within 0.040 ns at fast,
+inside the budget of 0.1 ns. The earliest are the statistics memories' read
+ports, on purpose.
 The trunk report lists every figure by gate, slice port, branch and SRAM clock
 pin at both corners.
+
+Speed grades
+------------
+
+Release 1.3 runs the core clock at 7.5 ns (133 MHz), release 1.2 at 8.333 ns
+(120 MHz). The function counts core cycles, so every figure in cycles is the
+same at both grades and only its time moves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Cycles
+     - 120 MHz
+     - 133 MHz
+   * - Header interval per tap, sustained
+     - 8
+     - 66.67 ns (15 Mpps)
+     - 60 ns (16.7 Mpps)
+   * - Egress last beat to record, no contention
+     - 9 or 10
+     - 75.0 or 83.3 ns
+     - 67.5 or 75.0 ns
+   * - ``BUCKET_PERIOD`` at reset
+     - 120,000
+     - 1.0 ms
+     - 0.9 ms
+   * - Shortest match window at the reset period (two periods)
+     - 240,000
+     - 2.0 ms
+     - 1.8 ms
+   * - No match beyond (four periods) at the reset period
+     - 480,000
+     - 4.0 ms
+     - 3.6 ms
+   * - ``BUCKET_PERIOD`` minimum and maximum
+     - 2,048 and 128,849,018
+     - 17.07 us and 1.074 s
+     - 15.36 us and 0.966 s
+   * - Memory clear after a core reset
+     - 512
+     - 4.27 us
+     - 3.84 us
+
+A delay of 1.9 ms always matched at the reset period at 120 MHz but may be
+reported as a loss at 133 MHz. Software that wants the same window in time
+must write ``BUCKET_PERIOD`` as 133,333.
+
+The release 1.3 layouts were also timed with the core clock at 8.333 ns and
+its 0.25 ns setup uncertainty (``make paths-120mhz``), so the block's figures
+at 120 MHz are on record: slice setup +0.834 ns and hold +0.105 ns, top setup
++0.285 ns (a tap A crossing, bounded at 6.399 ns whatever the core period) and
+hold +0.073 ns, on the flow's extraction scaled as sign-off scales it.
 
 Spine ports between the levels
 ------------------------------
 
-Every slice port is a single-cycle core path along the spine. Of the 8.08 ns
-left after the setup uncertainty, the top gets 6.0 ns and the slice 2.08 ns.
-The top needs about 0.5 ns of clock to output, 1.0 ns for up to 4.5 mm of
-repeated wire with derate, and up to 0.7 ns of skew between its branch and the
-slice. The slice needs its port buffer, up to 0.3 mm to the boundary flop and
-setup. Hold takes no credit for the top's wire, so the boundary flops keep
+Every slice port is a single-cycle core path along the spine. Of the 7.275 ns
+left after the setup uncertainty at 7.5 ns, the top gets 6.0 ns and the slice
+1.275 ns (2.08 ns at 8.333 ns). The slice needs its port buffer, a short wire
+to the boundary flop and setup. The top cannot give more, because its side of
+the slice outputs into the dispatcher's credit counters had only 0.15 ns left
+at 7.5 ns (speed plan). Hold takes no credit for the top's wire, so the boundary flops keep
 their margin against the skew between the levels.
 
 .. list-table::
@@ -406,15 +463,15 @@ their margin against the skew between the levels.
      - Hold (ns)
    * - requests, credits, bucket, results, events, ``busy``
      - 6.0
-     - 2.08
+     - 1.275
      - 0
    * - ``core_rst_n`` (released by the top's synchronizer)
      - 4.0
-     - 4.08
+     - 3.275
      - 0
    * - ``scan_in``, ``scan_out``
      - 6.0
-     - 2.08
+     - 1.275
      - 0
 
 The reset is given more of the cycle inside the slice, because it fans out to
@@ -563,9 +620,10 @@ of setup at slow and +0.34 ns of hold at fast (runs r10 and r11). The specificat
 describe them.
 
 With the local gates the standard-cell power at the sustained workload is
-49.950 mW at the typical corner, and the SRAMs add 0.948 mW. Idle
-standard-cell power is 3.083 mW, 6.2% of the full-load figure against the
-limit of 15%. These figures are from the power check (``make check-power``).
+56.633 mW at 7.5 ns at the typical corner, and the SRAMs add 1.113 mW. Idle
+standard-cell power is 3.380 mW, 6.0% of the full-load figure against the
+limit of 15%. The same layouts draw 51.002 mW at 8.333 ns with the
+120 MHz cases (release 1.2: 49.950 mW). These figures are from the power check (``make check-power``).
 The split by level, unit, regional gate and register group is written by
 ``make power-groups`` (run r11).
 
@@ -643,6 +701,20 @@ command's ``rebuilt`` check requires the two to agree.
 Earlier releases
 ----------------
 
+Release 1.3 has the function, ports, registers and outlines of release 1.2.
+For chip integration it differs from release 1.2 in these points:
+
+- ``core_clk`` is 7.5 ns (133 MHz) where release 1.2 took 8.333 ns; every
+  figure in core cycles is the same, and times move as the speed grades
+  section lists.
+- The clock figures and timing models are new. The core insertion is at most
+  4.698 ns and the skew over all core sinks 0.676 ns at slow (release 1.2
+  4.618 and 0.578 ns). The pin positions are those of the new layout.
+- The scan ports of the core chains keep 1.875 ns outside the block in the
+  functional mode (2.08 ns), and the slice's spine ports 1.275 ns inside it.
+- Standard-cell power at full load is 56.633 mW at 7.5 ns (49.950 mW at
+  8.333 ns), and idle over full 6.0% (6.2%).
+
 Release 1.2 has the function of release 1.1. For chip integration it differs
 from release 1.1 in these points:
 
@@ -680,20 +752,22 @@ release (runs r05 and r07). Release 1.0's views are under ``views/`` at
 e0899d5. At cd7d7a2 release 1.1's top is built by the ECO flow of that commit
 on the routed release 1.0 top (``make eco``, ``make eco-views``), its views
 are under ``views/release_1_1/``, and its slice views are those of release 1.0
-under ``views/``. The ECO flow is not part of release 1.2.
+under ``views/``. The ECO flow is not part of release 1.2. Release 1.2 is
+rebuilt the same way from a fresh clone of tag ``release-1.2`` (ea80fe4), with
+its views under ``views/`` of that commit (run r11).
 
 Open and waived items
 ---------------------
 
 - The top's DRC in sign-off runs without the deck's extra rules, as the
-  sign-off command's release bars do for a block over 10,000 cells. Run apart
-  and split into jobs by rule, they passed on the release 1.2 top's GDS in
-  99 minutes at under 4 GB a job (run r11). One job marked three Metal3
-  shapes of 0.1439 um2 against the minimum area of 0.144 um2 (M3.d), inside
-  ``u_slice_1`` on its input pins ``req_time[16]``, ``req_tag[20]`` and
-  ``req_bearer[1]``. Sign-off counts none, as the slice is a black box at the
-  top. The same shapes measure 0.1619 um2 in the final GDS; the GDS that
-  sign-off checked lacks the slice's vias at these pins (run r11).
+  sign-off command's release bars do for a block over 10,000 cells. On the
+  release 1.2 top they passed in 99 minutes (run r11), where one job marked
+  three Metal3 shapes of 0.1439 um2 against the minimum area of 0.144 um2
+  (M3.d) inside ``u_slice_1``, on input pins, in the black box that sign-off
+  builds for the slice. Their cause is not fixed in release 1.3: at the
+  slice's south edge the router leaves Metal3 stubs of 0.124 and 0.133 um2
+  (14 of them) that meet M3.d only with the metal of the vias on them (0.1449
+  to 0.1569 um2 with it). FULLDECK
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
   clock pins lie within 0.075 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns

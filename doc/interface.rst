@@ -33,7 +33,7 @@ Top ports
      - 1
      - in
      - 
-     - core clock, 120 MHz
+     - core clock, 133 MHz (7.5 ns); 120 MHz (8.333 ns) in release 1.2
    * - ``core_rst_n``
      - 1
      - in
@@ -313,7 +313,8 @@ Admission. The first beat of a header is written into the FIFO only if at least
 8 entries are free by the synchronized read pointer. Otherwise the whole header
 is refused, up to its ``tlast``, and counted once at that ``tlast`` in
 ``TAP_A_DROP`` or ``TAP_B_DROP``. The FIFO holds two 8-beat headers. The
-sustained rate is one header every 8 core cycles per tap (15 Mpps).
+sustained rate is one header every 8 core cycles per tap, 16.7 Mpps at 133 MHz
+(15 Mpps at 120 MHz).
 
 Inserts come only from tap A and lookups only from tap B. An insert whose bearer
 is disabled in ``BEARER_EN`` is dropped at dispatch and counted in
@@ -794,10 +795,10 @@ The testbench prints each figure on a line of its own as
 ``FIGURE name value``.
 
 ``header_interval_cycles`` (workload run). The workload offers a header on each
-tap every 8 core cycles (66.67 ns), with each header's first beat at the first
+tap every 8 core cycles (60 ns at 7.5 ns, 66.67 ns at 8.333 ns), with each header's first beat at the first
 tap edge at or after its scheduled time, over a steady window of 504 headers per
 tap (4,032 core cycles). The figure is (t\ :sub:`last` - t\ :sub:`first`) /
-(8.333 ns x (H - 1)), where t\ :sub:`first` and t\ :sub:`last` are the first
+(T x (H - 1)), where T is the core period, t\ :sub:`first` and t\ :sub:`last` are the first
 beats of the first and last header of the window on the tap with the longer
 interval and H the number of headers in the window, printed with two decimals.
 The run fails, whatever the figure, if a header of the window is refused or if a

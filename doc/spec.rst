@@ -9,7 +9,8 @@ record stream and updates the statistics of the bearer. An ingress entry that no
 egress packet claims within the match window is swept out and counted as a loss
 of its bearer.
 
-The block is hardened in IHP SG13G2 at a 120 MHz core clock as one top level,
+The block is hardened in IHP SG13G2 at a 133 MHz core clock (7.5 ns, release
+1.3; release 1.2 ran at 120 MHz) as one top level,
 ``pcr_top``, that holds four copies of one slice partition, ``pcr_slice``. We
 plan about 78,000 cells and 19 SRAMs. The chip has one correlator.
 
@@ -378,10 +379,13 @@ for an entry that can still match:
   4 x P x 8.333 ns < 2^32 ns = 4,294,967,296 ns, so P < 128,849,018.9
 
 and the largest accepted value is 128,849,018 (four periods are 4,294,967,267
-ns). The oldest entry ever compared is 3P + T\ :sub:`s` old, nearly a whole
+ns). The limit was derived at 8.333 ns and stays at 7.5 ns, where four periods
+of that length are 3,865,470,540 ns. The oldest entry ever compared is 3P + T\ :sub:`s` old, nearly a whole
 period under this bound, which covers the clock tolerances.
 
-The reset value is 120,000 cycles (1 ms).
+The reset value is 120,000 cycles, 0.9 ms at 133 MHz (1 ms at 120 MHz). The
+match window moves with it: at the reset value a delay under 1.8 ms always
+matches at 133 MHz, against 2.0 ms at 120 MHz.
 
 
 Statistics
@@ -428,7 +432,7 @@ Clocks and modes
      - Source and relation
    * - ``core``
      - ``core_clk``
-     - 8.333 ns
+     - 7.5 ns (8.333 ns in release 1.2)
      - PLL neighbour, southwest corner, main clock
    * - ``tap_a``
      - ``tap_a_clk``
@@ -734,6 +738,9 @@ Static IR drop is divided between the levels, since their drops add: at most
 
 Timing budgets
 --------------
+
+These budgets were derived for the 8.333 ns clock of release 1.2. The speed
+plan derives them again for 7.5 ns, class by class, with the layouts' figures.
 
 Figures are at the slow corner (1.08 V, 125 C) with the 5% derate. We take a
 scan flop setup of about 0.4 ns, clock to output about 0.45 ns and the setup

@@ -10,14 +10,17 @@ period, 0.225 ns. Full-load standard-cell power at 7.5 ns may be at most
 416 pJ) plus 5% for the repairs that the faster clock needs.
 
 The memories set the floor of the grade. At the slow corner the Liberty views
-give the bank's read data about 6.4 ns after its clock at light load and the
-statistics memory's about 6.6 ns. With the 5% derate, a register at the pin,
-its setup and the uncertainty, a one-cycle read closes down to about 7.25 ns.
-At 7.5 ns that leaves about 0.25 ns on those paths, so the read registers must
-sit at the pins and the memory clock pins must not arrive late.
+give the bank's read data about 6.8 ns after its clock at the loads seen in the
+layouts and the statistics memory's about 6.9 ns, both with the 5% derate. With
+a register at the pin, its setup, the uncertainty and the clock derate on the
+branches that the memory and its register do not share, a one-cycle read needs
+7.52 to 7.57 ns when the memory and its register are clocked together. At
+7.5 ns the read registers must therefore sit at the pins and be clocked a
+little after their memory.
 
-This note is the plan as it stood before the RTL and the flow changed. Results
-are added at the end.
+This note is the plan as it stood before the RTL and the flow changed, with
+the corrections of its review (design review, fifth part) marked. Results are
+added at the end.
 
 Baseline
 --------
@@ -74,7 +77,8 @@ extraction scaled as sign-off scales it.
      - 16
      - -0.245
      - -2.199
-     - 42 cells 6.888, setup 0.349, skew +0.104, clock derate 0.112
+     - 42 cells 6.888, wires 0.067, setup 0.349, skew +0.104, clock derate
+       0.112
    * - Reset release into the slice
      - slice
      - 4
@@ -86,7 +90,8 @@ extraction scaled as sign-off scales it.
      - 1
      - -0.002
      - -0.002
-     - port budget 6.0, 3 cells 1.088, skew +0.049, clock derate 0.116
+     - port budget 6.0, 3 cells 1.088, wires 0.024, skew +0.049, clock
+       derate 0.116
    * - APB register read select
      - top
      - 6
@@ -181,29 +186,40 @@ Each fix is at one of the causes. Estimates are from the baseline paths above.
      - Synthesis, placement and repair at 7.5 ns (the unchanged flow with the
        new constraints)
      - closes the classes with 25 or fewer cells, which met 8.333 ns by
-       0.4 ns or more, once resized
+       0.4 ns or more, once resized. The statistics update (30 cells,
+       -0.048 ns) and the tap A FIFO read (27 cells, -0.062 ns) lie outside
+       that rule and were left to the same run, with a registered saturation
+       flag beside ``w_data_q`` as the next fix for the update (review SP-5)
      - the flow's own equivalence proof and the bench
    * - Four-bank compare
      - One-hot oldest-hit select. Each bank's hit is masked by the hits of
        the banks older than it, the result and write-back are chosen by an
        AND-OR of the one-hot select, and no bank number is formed on the
-       path. Registers stay as they are.
+       path. The current bank, which is the target of every insert and sweep
+       and of a lookup that misses, is chosen whenever no older bank hits,
+       so the choice never waits for the OR of the hits (review SP-2).
+       Registers stay as they are.
      - about 1.2 ns on the worst path: from the hits at 5.9 ns, two levels to
        the one-hot select, the fan-out and two levels of AND-OR
-     - equivalence proof of the new RTL against release 1.2's, register for
-       register
+     - equivalence proof of the new RTL against release 1.2's RTL from
+       reset
    * - Bank read
      - The flow places each bank's 64 read data registers at their output
        pins before global placement, and keeps them there
      - +0.31 ns (the two cells and the wire), less load on the pins
      - placement check of the distance from each pin to its register
    * - Statistics memory read
-     - The statistics memories' clock pins are aimed 0.05 ns ahead of the
-       register target, inside the 0.1 ns share, so the skew turns from
-       +0.047 to about -0.05 ns
-     - +0.10 ns; the write side loses as much from its 5 ns of room, and
-       input hold grows by 0.05 ns where delay cells already stand
-     - sign-off's hold at fast and the trunk report's SRAM offsets
+     - As planned: the memories' clock pins aimed 0.05 ns ahead of the
+       register target. Corrected after review (SP-1, SP-3): that leaves
+       -0.023 ns, and 0.073 ns of lead would only break even, which the
+       0.1 ns SRAM share cannot hold with margin. The 96 read registers are
+       clocked later by a buffer on each of their leaf nets, and the read
+       port clock pins are left up to 0.09 ns early, inside the share. Their
+       own paths into the update pipeline had 1.5 ns to spare
+     - +0.15 to +0.2 ns on the read; hold at the read registers has at
+       least 2.35 ns at fast
+     - sign-off's setup at slow and hold at fast, the trunk report's SRAM
+       offsets
    * - Core reset, both levels
      - A reset spine of its own: the top buffers the synchronizer's output
        to the four slice pins and to its own tree apart, timed at 7.5 ns,
@@ -232,17 +248,19 @@ The core period leaves 7.275 ns after the setup uncertainty.
   the release 1.2 layout, so the outputs cannot give the slice more.
   The inputs met with that share in the baseline.
 - The reset port keeps 4.0 ns outside the slice and 3.275 ns inside. The
-  slice's own tree took 2.94 ns with its recovery time in the baseline, so
-  the top's reset spine must bring its part under 4.0 ns, which the fix above
-  estimates at about 2.0 ns with clock to output.
+  slice's own tree took 3.332 ns in the baseline with its wires, recovery
+  time, skew and clock derate (corrected after review, SP-4), so its repair
+  must gain at least 0.06 ns, and the top's reset spine must bring its part
+  under 4.0 ns, which the fix above estimates at about 2.0 ns with clock to
+  output.
 - Scan chain ports of the core chains keep a quarter of the period outside
   the top in the functional mode, 1.875 ns.
 - Resets and crossings are bounded by one period of the faster clock, now
   7.5 ns where the core is the faster one.
 - Skew keeps its shares of 0.7 ns over all core sinks: 0.35 inside a slice,
   0.2 between the top's branch ends, 0.1 for the SRAM clock pins against the
-  register target (the statistics memories now aim at -0.05 in it) and 0.05
-  left over. Every regional and local gate enable keeps its clock-gating
+  register target and 0.05 left over. The statistics read registers spend
+  part of the 0.2 ns on purpose. Every regional and local gate enable keeps its clock-gating
   check at slow with OCV.
 
 Power
@@ -255,3 +273,73 @@ estimate them at 1 to 2 mW, 56.5 to 57.5 mW against the 58.3 mW bound. The
 one-hot select removes logic, and the reset spine toggles only at reset. The
 regional and local gates stay as they are, so idle over full stays near
 release 1.2's 6.2%.
+
+Results
+-------
+
+The fixes were tried in this order, each judged on its own layout (run r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slice setup / hold (ns)
+     - Top setup / hold (ns)
+     - Note
+   * - Baseline, release 1.2 layouts at 7.5 ns
+     - -0.562 / +0.113
+     - -0.378 / +0.060
+     - r12
+   * - Whole flow again at 7.5 ns, RTL of release 1.2
+     - +0.064 / +0.123
+     - not built
+     - every slice class closed, the reset release with +0.30 ns
+   * - One-hot oldest-hit select
+     - +0.029 / +0.131
+     - -0.108 at global route
+     - the flow now stops at -0.1 ns at global route; only the statistics
+       read failed
+   * - Statistics read registers clocked later
+     - as above
+     - +0.085 / +0.057
+     - 0.214 ns after the register target; 54.365 mW at 8.333 ns, so about
+       60 mW at 7.5 ns, over the bound
+   * - Tree edges aimed at 0.1 ns, read registers 0.226 ns late
+     - as above
+     - +0.079 / +0.070
+     - 56.205 mW at 7.5 ns, idle 6.1%, but the skew over all core sinks
+       0.755 ns, over 0.7
+   * - Read port clocks 0.078 to 0.086 ns early, read registers 0.131 ns
+       late
+     - as above
+     - +0.110 / +0.067
+     - core skew 0.676 ns
+
+Against the plan:
+
+- Synthesis and repair at 7.5 ns closed every logic class at both levels,
+  the statistics update and the FIFO reads included, so the registered
+  saturation flag of SP-5 was not needed.
+- With the one-hot select the compare's worst path went from -0.562 ns to
+  +0.129 ns, and the delay subtract to +0.303 ns; the slice's worst path is
+  now a bank read at +0.029 ns.
+- The flow already put the read registers beside the bank pins; the cells
+  on the bank read are repair buffers, and the read closed without a change.
+- The reset spine was not built: the repair at 7.5 ns took the slice's reset
+  release to +0.30 ns and the top's reset paths met.
+- The statistics read took the corrected fix of SP-1 in two parts, since
+  either alone failed: the read registers one leaf buffer late (two buffers
+  took the skew over all core sinks to 0.755 ns), and the read port clock
+  pins left early by up to 0.09 ns, inside their 0.1 ns share, where the
+  flow had padded them to the target.
+- One cause was not in the plan: the tree builder aimed at sharper clock edges
+  at 7.5 ns and upsized the top's leaf buffers, 2.5 mW at full load. An
+  explicit edge aim of 0.1 ns restored release 1.2's sizes.
+
+Full-load standard-cell power at 7.5 ns is 56.633 mW against the bound of
+58.3 mW, idle 3.380 mW (6.0%). The same layouts at 8.333 ns with the 120 MHz
+cases draw 51.002 mW, 2.1% over release 1.2's 49.950 mW, which is what the
+grade costs at the old clock. Sign-off's power figures are 5.670 mW for the
+slice (goal 5.9, release 1.2 5.074) and 73.867 mW for the top (goal 76.0,
+release 1.2 65.921).
+
