@@ -767,7 +767,8 @@ Open and waived items
   builds for the slice. Their cause is not fixed in release 1.3: at the
   slice's south edge the router leaves Metal3 stubs of 0.124 and 0.133 um2
   (14 of them) that meet M3.d only with the metal of the vias on them (0.1449
-  to 0.1569 um2 with it). FULLDECK
+  to 0.1569 um2 with it). The full deck of the release 1.3 top is
+  recorded in run r15.
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
   clock pins lie within 0.075 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns

@@ -240,3 +240,102 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4528.8 x 1969.4
      - 41,436
+   * - :doc:`r12_baseline_7500ps`
+     - 1fd0adc
+     - pcr_slice
+     - release 1.2 layout timed at 7.5 ns, timing checks of sign-off
+     - -0.562
+     - -9.791
+     - +0.113
+     - 0
+     - not run
+     - 1098.7 x 1508.2
+     - 15,063
+   * - :doc:`r12_baseline_7500ps`
+     - 1fd0adc
+     - pcr_top
+     - release 1.2 layout timed at 7.5 ns, timing checks of sign-off
+     - -0.378
+     - -9.223
+     - +0.060
+     - 0
+     - not run
+     - 4528.8 x 1969.4
+     - 41,436
+   * - :doc:`r13_grade_cases`
+     - 1ae9275
+     - both
+     - lock, design and bench at 7.5 and 8.333 ns (all twelve runs pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r14_closure_7500ps`
+     - e5e649d
+     - pcr_slice
+     - GDS at 7.5 ns with the one-hot select, timing checks of sign-off
+     - +0.029
+     - 0
+     - +0.131
+     - 0
+     - not run
+     - 1098.7 x 1508.2
+     - 14,707
+   * - :doc:`r14_closure_7500ps`
+     - e5e649d
+     - pcr_top
+     - stopped at global route on its floor of -0.1 ns (statistics read)
+     - -0.108 (global route)
+     - not read
+     - not timed
+     - 0
+     - not run
+     - 4528.8 x 1969.4
+     - not counted
+   * - :doc:`r14_closure_7500ps`
+     - 1c9fc5f
+     - pcr_top
+     - GDS, timing checks of sign-off; core skew 0.755 ns over its limit
+     - +0.079
+     - 0
+     - +0.070
+     - 0
+     - not run
+     - 4528.8 x 1969.4
+     - not counted
+   * - :doc:`r14_closure_7500ps`
+     - b77041c
+     - pcr_top
+     - GDS, whole sign-off with --record (SIGNOFF PASS)
+     - +0.110
+     - 0
+     - +0.067
+     - 0
+     - 0 (without extra rules)
+     - 4528.8 x 1969.4
+     - 44,118
+   * - :doc:`r15_release_1_3`
+     - 08bcfea
+     - pcr_slice
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.029
+     - 0
+     - +0.131
+     - 0
+     - 0 (full deck in the record run)
+     - 1098.7 x 1508.2
+     - 14,707
+   * - :doc:`r15_release_1_3`
+     - 08bcfea
+     - pcr_top
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.110
+     - 0
+     - +0.067
+     - 0
+     - 0 (without extra rules)
+     - 4528.8 x 1969.4
+     - 44,118
