@@ -11,11 +11,11 @@ KIT_MODEL_FILES := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
 .PHONY: check-alarm-count power-groups check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
-	check-abstract check-rtl-equivalence checks manifest
+	check-abstract check-edge-metal check-rtl-equivalence checks manifest
 
 CHECK_TARGETS := check-alarm-count check-scan check-xprop check-clocks check-utilization check-power trunk-report check-flat-timing \
 	check-rtl-equivalence \
-	check-abstract
+	check-abstract check-edge-metal
 
 checks: $(CHECK_TARGETS)
 
@@ -343,6 +343,20 @@ check-abstract:
 		--obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
 		--log $(ABSTRACT_LOGS) --allow-warning 'pcr_slice/scan_mode' \
 		| tee $(CHECK_DIR)/abstract/verdict.txt; exit $${PIPESTATUS[0]}
+
+# SLICE EDGE METAL
+# The top's checks read the slice as a black box without its vias, so the slice's own wires and pins between its
+# rows and its outline must meet each layer's minimum area without the metal of the vias on them.
+EDGE_METAL_GDS ?= build/pcr_slice/final/final.gds
+
+check-edge-metal: SHELL := /bin/bash
+check-edge-metal:
+	$(call need,check-edge-metal,$(EDGE_METAL_GDS) build/pcr_slice/final/final.def)
+	@mkdir -p $(CHECK_DIR)/edge_metal
+	@python3 scripts/check_edge_metal.py --gds $(EDGE_METAL_GDS) --def build/pcr_slice/final/final.def \
+		--cell pcr_slice --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --layers Metal1 Metal2 Metal3 Metal4 Metal5 \
+		| tee $(CHECK_DIR)/edge_metal/verdict.txt; exit $${PIPESTATUS[0]}
 
 # RELEASE MANIFEST
 # Size and SHA-256 of every hand-off file as built. A missing file fails it and leaves no manifest.

@@ -680,6 +680,10 @@ command's ``rebuilt`` check requires the two to agree.
        edge facing the spine, obstructions over Metal1 to Metal5, supply
        straps on TopMetal1, and no warning about the slice in the top's stage
        logs but the one on the unread ``scan_mode``
+   * - ``make check-edge-metal``
+     - the slice's own wires and pins between its rows and its outline, each
+       at least its layer's minimum area without the vias on it, since the
+       top's DRC reads the slice without them
    * - ``make check-clocks``
      - one regional gate for every core sink, ``scan_en`` on every gate's
        test enable, and insertion and skew of both levels at sign-off's

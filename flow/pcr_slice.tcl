@@ -54,6 +54,7 @@ set bank_clock_buffer sg13g2_buf_1
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set wire_min_areas {Metal2 0.18 Metal3 0.18 Metal4 0.18 Metal5 0.18}   ;# um2: the kit's 0.144 and two via ends of 0.018 beside a 0.2 um wire
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set electrical_margin 20              ;# percent of the slew and load limits kept in hand

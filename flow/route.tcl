@@ -2,6 +2,19 @@ source flow/stage.tcl
 set dir $build/route
 open_stage $build/cts/cts.odb
 
+# WIRES BETWEEN VIAS
+# The router meets each layer's minimum area with the metal of the vias counted in, but the top's checks read
+# the slice as a black box without its vias, where the Metal3 between a pin and its vias came out 0.124 um2
+# against 0.144. While this stage routes, the router aims at a larger area, which leaves the wire alone at
+# least the kit's minimum. The kit's values are put back before the database is written.
+set kit_min_areas {}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {layer area} $wire_min_areas {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lappend kit_min_areas $tech_layer [$tech_layer getArea]
+  $tech_layer setArea [expr {round($area * $units * $units)}]
+}
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 give up more of their capacity than the upper layers, for the pin access of the rows.
 # Cuts of 0.65 and 0.5 there left gcell edges over their capacity at the bank pins.
@@ -161,6 +174,9 @@ report_corners $dir routed
 step hold_eco
 
 # RESULTS
+foreach {tech_layer area} $kit_min_areas {
+  $tech_layer setArea $area
+}
 check_antennas -report_file $dir/route_antennas.rpt
 write_db $dir/route.odb
 step written
