@@ -171,15 +171,19 @@ proc branch_mean {sinks corner_name {clock core}} {
 # comes within the tolerance of the target, the largest cell that still fits first. A pad takes over the
 # dont_touch marks of the cell and net that it goes in front of. On global routes each pad is routed
 # incrementally before the branch is measured again. On a routed design the pads are chosen by their nominal
-# delays alone, and the caller routes them together. Returns the cells added.
-proc pad_branch {head sinks clock target name {estimate placement}} {
+# delays alone, and the caller routes them together. A pad may overshoot the target by the overshoot given, by
+# default the tolerance. Returns the cells added.
+proc pad_branch {head sinks clock target name {estimate placement} {overshoot ""}} {
+  if {$overshoot eq ""} {
+    set overshoot $::latency_tolerance
+  }
   set block [ord::get_db_block]
   set added {}
   set gap [expr {$target - [branch_mean $sinks slow $clock]}]
   while {1} {
     set chosen ""
     foreach {cell delay} $::pad_cells {
-      if {$delay <= $gap + $::latency_tolerance} {
+      if {$delay <= $gap + $overshoot} {
         set chosen $cell
         break
       }
@@ -285,6 +289,10 @@ proc balance_core {estimate} {
 # TAP AND APB BALANCE
 # The registers straight on a clock, behind the buffer named after the clock, and those behind each of its
 # gates are brought to the latest of these groups, the gates padded at their clock pins. Returns the pad cells.
+# On the routed trunk a pad came out up to 0.05 ns slower than its nominal delay, and aiming each round at its
+# latest group then raised every tap_a group round by round, from 2.467 to 2.736 ns. There the first round's
+# target stands for every round, and a pad may not overshoot it.
+set routed_targets [dict create]
 proc balance_clock {clock port estimate} {
   set block [ord::get_db_block]
   set groups {}
@@ -304,9 +312,17 @@ proc balance_clock {clock port estimate} {
     lappend means [branch_mean [dict get $groups $head] slow $clock]
   }
   set target [tcl::mathfunc::max {*}$means]
+  set overshoot ""
+  if {$estimate eq "routed"} {
+    if {[dict exists $::routed_targets $clock]} {
+      set target [dict get $::routed_targets $clock]
+    }
+    dict set ::routed_targets $clock $target
+    set overshoot 0.0
+  }
   set pads {}
   foreach head [dict keys $groups] mean $means {
-    lappend pads {*}[pad_branch $head [dict get $groups $head] $clock $target ${clock}_$estimate $estimate]
+    lappend pads {*}[pad_branch $head [dict get $groups $head] $clock $target ${clock}_$estimate $estimate $overshoot]
   }
   puts [format "%s: %d groups from %.3f to %.3f ns, %d pad cells" $clock [llength $means] \
     [tcl::mathfunc::min {*}$means] $target [llength $pads]]
