@@ -1,18 +1,18 @@
 Azores-PCR integration notes
 ============================
 
-``pcr_top`` is handed to chip integration as a hard block of 4,528.8 x
-1,969.38 um. It holds four copies of the ``pcr_slice`` partition, each
-1,098.72 x 1,508.22 um, and 19 SRAMs, has 448 signal pins, and takes ``VDD``
+``pcr_top`` is handed to chip integration as a hard block of 4,524.96 x
+1,973.16 um. It holds four copies of the ``pcr_slice`` partition, each
+1,097.76 x 1,508.22 um, and 19 SRAMs, has 448 signal pins, and takes ``VDD``
 and ``VSS`` on horizontal TopMetal2 straps across the whole block. Its own
 signals are routed on Metal2 to TopMetal1, and its abstract obstructs every
 layer from Metal1 to TopMetal2 over the whole outline, so no chip-level signal
-crosses it. Release 1.3 is the block to integrate: the 133 MHz speed grade,
-with the core clock at 7.5 ns. It has the function, ports and registers of
-release 1.2, rebuilt from the RTL on the same outlines. Release 1.2 stays the
-120 MHz block. The release 1.3 sign-off figures are in its release record,
-and how it differs from earlier releases and the open items are listed at the
-end.
+crosses it. Release 1.3.1 is the block to integrate: the 133 MHz speed
+grade of release 1.3, with the core clock at 7.5 ns, and the slice's edge
+metal fixed. It has the function, ports and registers of release 1.2,
+rebuilt from the RTL. Release 1.2 stays the 120 MHz block. The sign-off
+figures are in the release record (run r17), and how the block differs from
+earlier releases and the open items are listed at the end.
 
 The slices sit side by side along the north edge, with the spine below them
 and the statistics SRAMs on its south edge. The outlines and placements are
@@ -358,24 +358,25 @@ The figures below are from the project's checks of the routed layouts at
 sign-off's corners, which scale the capacitance of the nominal extraction by
 1.12 at slow and 0.88 at fast, with the early and late derates.
 
-Inside the top the core clock reaches each slice's clock port 2.82 to 3.16 ns
+Inside the top the core clock reaches each slice's clock port 2.70 to 3.05 ns
 after ``core_clk`` at slow, early by the slice's own insertion. The top's
-registers have a mean arrival, the register target, of 4.317 ns at slow
-(1.791 ns at fast), and each slice's registers are aimed above it by half the
+registers have a mean arrival, the register target, of 4.232 ns at slow
+(1.760 ns at fast), and each slice's registers are aimed above it by half the
 spread of the slice's bank clock pins below its registers, so that the banks
 centre on the target. The 96 read registers of the statistics memories are
-clocked one leaf buffer (0.131 ns) after the target, and those memories' read
-port clock pins lead it by up to 0.09 ns, so that the read meets 7.5 ns. These figures are from the trunk report
+clocked one leaf buffer (0.128 ns at the clock tree step) after the target,
+and those memories' read port clock pins lead it by up to 0.09 ns (0.039 to
+0.080 ns in this layout), so that the read meets 7.5 ns. These figures are from the trunk report
 (``make trunk-report``). The clocks check (``make check-clocks``) measures a
-core insertion of at most 4.698 ns against the limit of 5.1 ns, and a skew
-over all core sinks, slice registers included, of 0.676 ns at slow against
-the limit of 0.7 ns. The tap trees reach at most 2.455 ns (skew 0.366 ns) and
-2.258 ns (skew 0.391 ns) against 2.7 and 0.5 ns.
+core insertion of at most 4.604 ns against the limit of 5.1 ns, and a skew
+over all core sinks, slice registers included, of 0.660 ns at slow against
+the limit of 0.7 ns. The tap trees reach at most 2.637 ns (skew 0.362 ns) and
+1.884 ns (skew 0.320 ns) against 2.7 and 0.5 ns.
 
 Inside the slice the registers behind local gates are balanced against the
-ungated ones. The clocks check of the slice gives an insertion of 1.273 to
-1.589 ns at slow over its registers and bank clock pins, against the slice's
-budget of 1.7 ns, and a skew of 0.316 ns against its share of 0.35 ns. The
+ungated ones. The clocks check of the slice gives an insertion of 1.274 to
+1.575 ns at slow over its registers and bank clock pins, against the slice's
+budget of 1.7 ns, and a skew of 0.301 ns against its share of 0.35 ns. The
 slice's clock record (``build/pcr_slice/final/final.clock``, and
 ``pcr_slice_slow.clock`` and ``pcr_slice_fast.clock`` beside its views) puts
 the four bank clock pins within 0.099 ns of the registers' mean at slow and
@@ -436,11 +437,12 @@ A delay of 1.9 ms always matched at the reset period at 120 MHz but may be
 reported as a loss at 133 MHz. Software that wants the same window in time
 must write ``BUCKET_PERIOD`` as 133,333.
 
-The release 1.3 layouts were also timed with the core clock at 8.333 ns and
-its 0.25 ns setup uncertainty (``make paths-120mhz``), so the block's figures
-at 120 MHz are on record: slice setup +0.834 ns and hold +0.105 ns, top setup
-+0.285 ns (a tap A crossing, bounded at 6.399 ns whatever the core period) and
-hold +0.073 ns, on the flow's extraction scaled as sign-off scales it.
+The release 1.3.1 layouts were also timed with the core clock at 8.333 ns
+and its 0.25 ns setup uncertainty (``make paths-120mhz``), so the block's
+figures at 120 MHz are on record: slice setup +0.823 ns and hold +0.103 ns,
+top setup +0.178 ns (a tap A crossing, bounded at 6.399 ns whatever the core
+period) and hold +0.073 ns, on the flow's extraction scaled as sign-off scales
+it.
 
 Spine ports between the levels
 ------------------------------
@@ -620,9 +622,9 @@ of setup at slow and +0.34 ns of hold at fast (runs r10 and r11). The specificat
 describe them.
 
 With the local gates the standard-cell power at the sustained workload is
-56.633 mW at 7.5 ns at the typical corner, and the SRAMs add 1.113 mW. Idle
-standard-cell power is 3.380 mW, 6.0% of the full-load figure against the
-limit of 15%. The same layouts draw 51.002 mW at 8.333 ns with the
+55.401 mW at 7.5 ns at the typical corner, and the SRAMs add 1.113 mW. Idle
+standard-cell power is 3.151 mW, 5.7% of the full-load figure against the
+limit of 15%. The same layouts draw 49.861 mW at 8.333 ns with the
 120 MHz cases (release 1.2: 49.950 mW). These figures are from the power check (``make check-power``).
 The split by level, unit, regional gate and register group is written by
 ``make power-groups`` (run r11).
@@ -705,12 +707,22 @@ command's ``rebuilt`` check requires the two to agree.
 Earlier releases
 ----------------
 
-Release 1.3 has the function, ports, registers and outlines of release 1.2.
-For chip integration it differs from release 1.2 in these points:
+Release 1.3.1 has the function, ports, registers and outlines of release
+1.3. Both levels were rebuilt with the slice's edge metal fixed and the tap
+gates balanced to one target on the routed trunk (run r16), so the pin
+positions, clock figures and timing models are new: core insertion 4.604 ns
+and skew 0.660 ns (release 1.3 4.698 and 0.676 ns), tap A insertion 2.637 ns
+(2.455 ns), standard-cell power at full load 55.401 mW (56.633 mW).
+
+Release 1.3 has the function, ports and registers of release 1.2. For chip
+integration it differs from release 1.2 in these points:
 
 - ``core_clk`` is 7.5 ns (133 MHz) where release 1.2 took 8.333 ns; every
   figure in core cycles is the same, and times move as the speed grades
   section lists.
+- The outline is 4,524.96 x 1,973.16 um (release 1.2 4,528.8 x
+  1,969.38 um), and the slice's 1,097.76 x 1,508.22 um (1,098.72 x
+  1,508.22 um), derived again from the synthesized areas.
 - The clock figures and timing models are new. The core insertion is at most
   4.698 ns and the skew over all core sinks 0.676 ns at slow (release 1.2
   4.618 and 0.578 ns). The pin positions are those of the new layout.
@@ -764,25 +776,27 @@ Open and waived items
 ---------------------
 
 - The top's DRC in sign-off runs without the deck's extra rules, as the
-  sign-off command's release bars do for a block over 10,000 cells. On the
-  release 1.2 top they passed in 99 minutes (run r11), where one job marked
-  three Metal3 shapes of 0.1439 um2 against the minimum area of 0.144 um2
-  (M3.d) inside ``u_slice_1``, on input pins, in the black box that sign-off
-  builds for the slice. Their cause is not fixed in release 1.3: at the
-  slice's south edge the router leaves Metal3 stubs of 0.124 and 0.133 um2
-  (14 of them) that meet M3.d only with the metal of the vias on them (0.1449
-  to 0.1569 um2 with it). The full deck of the release 1.3 top is
-  recorded in run r15.
+  sign-off command's release bars do for a block over 10,000 cells, so they
+  run apart (``signoff/pcr_top_full_deck.toml``). On the release 1.3.1 top they were
+  started alone after the release run (run r17). On the
+  release 1.2 top one job had marked three Metal3 shapes of 0.1439 um2
+  against the minimum area of 0.144 um2 (M3.d) inside ``u_slice_1``, where
+  the top's check reads the slice without its vias (run r11). Since release
+  1.3.1 the slice's own wires outside its rows meet each layer's minimum area
+  without the vias on them (``make check-edge-metal``, run r16).
 - The SRAM clock share that releases 1.0 and 1.1 missed is met. All 22 SRAM
-  clock pins lie within 0.075 ns of the top's register target at slow,
+  clock pins lie within 0.080 ns of the top's register target at slow,
   against 0.1 ns, where banks 0 and 1 of ``u_slice_0`` had arrived 0.19 ns
   (release 1.0) and 0.166 ns (release 1.1) late.
 - Hold at the fast corner is thin on the scan hops between tap FIFO entries,
   because the entry gates are balanced only on their means. The flat timing
-  check (``make check-flat-timing``) gives +0.082 ns on ``tap_b`` and
-  +0.076 ns on ``tap_a`` at sign-off's fast corner, in both modes, and
-  sign-off +0.060 ns (run r11). Releases 1.0 and 1.1 had +0.057 ns in
-  sign-off. The chip's tap clocks must not add skew inside the block.
+  check (``make check-flat-timing``) gives +0.079 ns on ``tap_b`` and
+  +0.077 ns on ``tap_a`` at sign-off's fast corner, in both modes, and
+  sign-off +0.046 ns (run r17). The chip's tap clocks must not add skew
+  inside the block.
+- The tap A tree reaches 2.637 ns against 2.7 ns, because the placer puts the
+  tap A front end about 1.3 mm from its clock pin on average (run r16).
+  Nothing in the floorplan holds the front ends near their pins.
 - Capture through the local gates has not been simulated with test
   patterns. The scan check covers shift only, and the design review of the
   local gates (section "Release 1.2 power plan") did not cover ATPG capture.

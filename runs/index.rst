@@ -282,7 +282,7 @@ clock tree is built. Cells are placed instances (fill excluded).
      - +0.131
      - 0
      - not run
-     - 1098.7 x 1508.2
+     - 1097.8 x 1508.2
      - 14,707
    * - :doc:`r14_closure_7500ps`
      - e5e649d
@@ -293,7 +293,7 @@ clock tree is built. Cells are placed instances (fill excluded).
      - not timed
      - 0
      - not run
-     - 4528.8 x 1969.4
+     - 4525.0 x 1973.2
      - not counted
    * - :doc:`r14_closure_7500ps`
      - 1c9fc5f
@@ -304,7 +304,7 @@ clock tree is built. Cells are placed instances (fill excluded).
      - +0.070
      - 0
      - not run
-     - 4528.8 x 1969.4
+     - 4525.0 x 1973.2
      - not counted
    * - :doc:`r14_closure_7500ps`
      - b77041c
@@ -315,7 +315,7 @@ clock tree is built. Cells are placed instances (fill excluded).
      - +0.067
      - 0
      - 0 (without extra rules)
-     - 4528.8 x 1969.4
+     - 4525.0 x 1973.2
      - 44,118
    * - :doc:`r15_release_1_3`
      - 08bcfea
@@ -326,7 +326,7 @@ clock tree is built. Cells are placed instances (fill excluded).
      - +0.131
      - 0
      - 0 (full deck in the record run)
-     - 1098.7 x 1508.2
+     - 1097.8 x 1508.2
      - 14,707
    * - :doc:`r15_release_1_3`
      - 08bcfea
@@ -337,5 +337,60 @@ clock tree is built. Cells are placed instances (fill excluded).
      - +0.067
      - 0
      - 0 (without extra rules)
-     - 4528.8 x 1969.4
+     - 4525.0 x 1973.2
      - 44,118
+   * - :doc:`r16_edge_metal`
+     - 3f196c8
+     - pcr_top
+     - finish stage stopped on the flow's limit check: tap_a insertion 2.769 ns over 2.7
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 4525.0 x 1973.2
+     - not counted
+   * - :doc:`r16_edge_metal`
+     - 3f6006b
+     - pcr_slice
+     - GDS, whole sign-off with --record (SIGNOFF PASS); check-edge-metal passes
+     - +0.018
+     - 0
+     - +0.124
+     - 0
+     - 0 (full deck)
+     - 1097.8 x 1508.2
+     - 14,722
+   * - :doc:`r16_edge_metal`
+     - 3f6006b
+     - pcr_top
+     - GDS, whole sign-off with --record (SIGNOFF PASS)
+     - +0.064
+     - 0
+     - +0.046
+     - 0
+     - 0 (without extra rules)
+     - 4525.0 x 1973.2
+     - 42,719
+   * - :doc:`r17_release_1_3_1`
+     - 512657b
+     - pcr_slice
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.018
+     - 0
+     - +0.124
+     - 0
+     - 0 (full deck in the record run)
+     - 1097.8 x 1508.2
+     - 14,722
+   * - :doc:`r17_release_1_3_1`
+     - 512657b
+     - pcr_top
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.064
+     - 0
+     - +0.046
+     - 0
+     - 0 (without extra rules)
+     - 4525.0 x 1973.2
+     - 42,719

@@ -158,13 +158,12 @@ in 1,119 s; the top SIGNOFF PASS with 31 passed.
    * - Top synthesized and placed cells
      - 26,521 and 44,118
      - 26,494 and 42,719
-   * - Top die
-     - 4,528.8 x 1,969.4 um
-     - 4,525.0 x 1,973.2 um
 
-The top was synthesized again, since it reads the slice's timing views, and
-its outline follows the synthesized area. The top's setup path is the read of
+The top was synthesized again, since it reads the slice's timing views; its
+outline, derived from the synthesized area and rounded to whole rows, stayed
+4,524.96 x 1,973.16 um, and the slice's 1,097.76 x 1,508.22 um. The top's setup path is the read of
 statistics memory 0, whose read port clock pin now leads the register target
 by 0.039 ns where the other two lead by 0.080 and 0.077 ns; release 1.3 had
-0.074 to 0.083 ns on all three. The leads are not placed on purpose per
-memory, so each rebuild moves them within the 0.1 ns share.
+0.074 to 0.083 ns on all three. The clock tree step buffers only a read port
+clock pin that leads by more than 0.09 ns and leaves the others where the
+tree put them, so the lead of each memory moves with every rebuild.
