@@ -394,3 +394,14 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 4525.0 x 1973.2
      - 42,719
+   * - :doc:`r17_release_1_3_1`
+     - 512657b
+     - pcr_top
+     - full DRC deck with the extra rules, alone, on the release GDS (PASS, 7,602 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 4525.0 x 1973.2
+     - 42,719

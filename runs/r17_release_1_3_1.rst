@@ -17,7 +17,9 @@ check-alarm-count, check-scan, check-xprop, check-clocks, check-utilization,
 check-power, trunk-report, check-flat-timing, check-rtl-equivalence,
 check-abstract and check-edge-metal. Both GDS files equal those of the
 working tree that the record runs of r16 read, byte for byte. The manifest is
-``r17_manifest.txt`` and the trunk report ``trunk_report.txt``.
+``r17_manifest.txt`` and the trunk report ``trunk_report.txt``. The routed
+pictures are release 1.3.1's: the top's from ``make final-top``, the slice's
+from ``make final-slice IMAGE_WIDTH=640``.
 
 ``.ci/run`` passed from a fresh clone of 512657b with an empty home folder and
 only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, in 1,107 s::
@@ -107,8 +109,70 @@ release run, from the release clone::
 
   signoff run signoff/pcr_top_full_deck.toml --only drc -j 12 --out DIR
 
-with each job's memory sampled every 10 s. Its outcome is added below when it
-ends.
+with each job's memory sampled every 10 s, and nothing else running. It
+passed in 7,602 s, with no marker in any job::
+
+  PASS  drc          3 of 3 items passed, 7602 s
+          note: black boxes, not checked inside: pcr_slice (passed in build/signoff/pcr_slice/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Each job's time is the span of its samples, so within 10 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Rules
+     - Time
+     - Peak memory
+     - Markers
+   * - extra0
+     - front end
+     - 6,957 s
+     - 3.61 GB
+     - 0
+   * - extra1
+     - LU.a
+     - 838 s
+     - 1.74 GB
+     - 0
+   * - extra2
+     - LU.d
+     - 1,313 s
+     - 2.03 GB
+     - 0
+   * - extra3
+     - LU.d1
+     - 1,314 s
+     - 2.25 GB
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 2,476 s
+     - 1.92 GB
+     - 0
+   * - extra5
+     - metal and via rules, M3.d among them
+     - 970 s
+     - 2.29 GB
+     - 0
+   * - wells, front, back (main deck)
+     -
+     - 374, 546, 544 s
+     - 1.25, 2.62, 1.93 GB
+     - 0
+
+The tiled part of the main deck left no sample (under 10 s a process, or run
+inside the command itself). The KLayout processes together held at most
+8.2 GB. The run took 28 minutes longer than release 1.2's (run r11, 99
+minutes), nearly all in extra0 (5,385 s then).
+
+In the GDS that the check read, the Metal3 shapes in the lowest 7.56 um of
+each slice's footprint, merged with the top's metal that touches them,
+measure at least 0.1809 um2 (17, 9, 81 and 5 shapes in the four slices),
+against 0.1439 um2 at the three markers of release 1.2. We measured this with
+KLayout's Python module after the run.
 
 What was not checked
 --------------------
