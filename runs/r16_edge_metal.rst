@@ -130,9 +130,11 @@ Sign-off with --record
 ----------------------
 
 Both levels of commit 3f6006b (the two fixes and the rebuilt views) were
-signed off whole with ``--record``, which wrote ``runs/signoff.csv``: the
-slice SIGNOFF PASS with 30 checks passed, its DRC with the deck's extra rules
-in 1,119 s; the top SIGNOFF PASS with 31 passed.
+signed off whole with ``--record``, which wrote ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed, 1119 s          (slice, extra rules included)
+  SIGNOFF PASS pcr_slice: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS pcr_top: 31 passed; not applicable: frozen, faults, record
 
 .. list-table::
    :header-rows: 1

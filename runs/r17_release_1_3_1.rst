@@ -36,6 +36,21 @@ only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, in 1,107 s::
   mutants: 653 s
   ci: every step passed
 
+The run's summary (``build/signoff/summary.txt``) and some of sign-off's
+lines::
+
+  pcr_slice: SIGNOFF PASS pcr_slice: 31 passed; not applicable: frozen, levels, faults
+  pcr_top: SIGNOFF PASS pcr_top: 32 passed; not applicable: frozen, faults
+  check-alarm-count: PASS    check-scan: PASS           check-xprop: PASS
+  check-clocks: PASS         check-utilization: PASS    check-power: PASS
+  trunk-report: PASS         check-flat-timing: PASS    check-rtl-equivalence: PASS
+  check-abstract: PASS       check-edge-metal: PASS
+
+  pcr_slice  PASS  slack   36 of 36 items passed    setup_slack_ns=0.017783 hold_slack_ns=0.12432
+  pcr_top    PASS  slack   42 of 42 items passed    setup_slack_ns=0.064455 hold_slack_ns=0.046351
+  pcr_top    PASS  drc     3 of 3 items passed, 1600 s (without the extra rules)
+  pcr_top    PASS  lvs     11 of 11 items passed, 1484 s
+
 Figures
 -------
 
