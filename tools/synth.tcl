@@ -1,4 +1,4 @@
-set level $::env(LEVEL)
+set level $::env(DESIGN)
 set out_dir $::env(SYNTH_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

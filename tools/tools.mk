@@ -18,7 +18,7 @@ endef
 
 # GDS merge: KLayout, with flow/gds.py
 define stream
-klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(1) -rd gds_file=$(2) \
+klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(1) -rd gds_file=$(2) \
 	-rd "lef_files=$(STREAM_LEFS)" -rd "cell_gds_files=$(STREAM_LAYOUTS)" \
 	-rd tech_file=$(STREAM_TECH) -rd map_file=$(STREAM_MAP) > $(3) 2>&1
 endef
