@@ -2,9 +2,11 @@ LEVEL ?= pcr_slice
 NUM ?= 4
 QUEUE_DEPTH ?=
 
+# A level is one layout of an RTL module: the square-outline derivative lays out the same modules again.
+DESIGN := $(patsubst %_square,%,$(LEVEL))
 BUILD_DIR := build/$(LEVEL)
-FUNC_SDC := constraints/$(LEVEL).func.sdc
-ifeq ($(LEVEL),pcr_slice)
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+ifeq ($(DESIGN),pcr_slice)
 RTL_FILES := rtl/pcr_pkg.sv $(sort $(wildcard rtl/pcr_slice*.sv)) rtl/pcr_sram_1p_512x64.sv \
 	rtl/pcr_clock_gate.sv rtl/pcr_sync.sv rtl/pcr_reset_sync.sv
 else
@@ -12,24 +14,27 @@ RTL_FILES := rtl/pcr_pkg.sv $(filter-out rtl/pcr_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 SYNTH_DIR := $(BUILD_DIR)/synth$(if $(QUEUE_DEPTH),_depth$(QUEUE_DEPTH))
 
-ifeq ($(LEVEL),pcr_top)
+ifeq ($(DESIGN),pcr_top)
 BLOCKS := pcr_slice
-BLOCK_LEFS := build/pcr_slice/views/pcr_slice.lef
-BLOCK_LIBS := build/pcr_slice/views/pcr_slice_slow.lib
-BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/pcr_slice/views/pcr_slice_$(corner).lib) build/pcr_slice/views/pcr_slice_slow.clock
+BLOCK_LEVEL := $(patsubst pcr_top%,pcr_slice%,$(LEVEL))
+BLOCK_LEFS := build/$(BLOCK_LEVEL)/views/$(BLOCK_LEVEL).lef
+BLOCK_LIBS := build/$(BLOCK_LEVEL)/views/$(BLOCK_LEVEL)_slow.lib
+BLOCK_VIEWS := $(BLOCK_LEFS) $(foreach corner,slow typ fast,build/$(BLOCK_LEVEL)/views/$(BLOCK_LEVEL)_$(corner).lib) \
+	build/$(BLOCK_LEVEL)/views/$(BLOCK_LEVEL)_slow.clock
 else
 BLOCKS :=
+BLOCK_LEVEL :=
 BLOCK_LEFS :=
 BLOCK_LIBS :=
 BLOCK_VIEWS :=
 endif
 
-export LEVEL NUM QUEUE_DEPTH BUILD_DIR SYNTH_DIR FUNC_SDC RTL_FILES BLOCKS BLOCK_LIBS
+export LEVEL DESIGN NUM QUEUE_DEPTH BUILD_DIR SYNTH_DIR FUNC_SDC RTL_FILES BLOCKS BLOCK_LEVEL BLOCK_LIBS
 
 include tools/tools.mk
 
 STAMP := flow/stamp.sh
-FLOW_COMMON := flow/setup.tcl flow/report.tcl flow/$(LEVEL).tcl tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/report.tcl $(sort flow/$(LEVEL).tcl flow/$(DESIGN).tcl) tools/tools.mk
 
 # Runs a tool, keeps its log and run time, and shows the end of the log when it fails.
 define run
@@ -43,7 +48,9 @@ endef
 .PHONY: synth floorplan place abstract synth-slice synth-top floorplan-slice floorplan-top \
 	place-slice place-top abstract-slice queue-depths versions clean-level FORCE \
 	cts route final gds views cts-slice route-slice final-slice gds-slice views-slice \
-	cts-top route-top final-top gds-top views-top
+	cts-top route-top final-top gds-top views-top synth-slice-square floorplan-slice-square place-slice-square \
+	cts-slice-square route-slice-square final-slice-square gds-slice-square views-slice-square synth-top-square \
+	floorplan-top-square place-top-square cts-top-square route-top-square final-top-square gds-top-square views-top-square
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -60,6 +67,12 @@ synth-slice floorplan-slice place-slice abstract-slice cts-slice route-slice fin
 	$(MAKE) LEVEL=pcr_slice $(subst -slice,,$@)
 synth-top floorplan-top place-top cts-top route-top final-top gds-top views-top:
 	$(MAKE) LEVEL=pcr_top $(subst -top,,$@)
+synth-slice-square floorplan-slice-square place-slice-square cts-slice-square route-slice-square \
+final-slice-square gds-slice-square views-slice-square:
+	$(MAKE) LEVEL=pcr_slice_square $(subst -slice-square,,$@)
+synth-top-square floorplan-top-square place-top-square cts-top-square route-top-square final-top-square \
+gds-top-square views-top-square:
+	$(MAKE) LEVEL=pcr_top_square $(subst -top-square,,$@)
 
 # Cell counts of the slice at the accepted queue depths, in folders of their own.
 queue-depths:
@@ -69,19 +82,19 @@ queue-depths:
 # HARDENED BLOCKS
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) LEVEL=pcr_slice views
+	$(MAKE) LEVEL=$(BLOCK_LEVEL) views
 endif
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: $(BLOCK_VIEWS) FORCE
 	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(RTL_FILES) $(FUNC_SDC) $(BLOCK_LIBS) -- \
-		level=$(LEVEL) queue_depth=$(QUEUE_DEPTH) blocks=$(BLOCKS)
+		level=$(DESIGN) queue_depth=$(QUEUE_DEPTH) blocks=$(BLOCKS)
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call run,$(call synthesize,$(SYNTH_DIR)/synth.log),$(SYNTH_DIR)/synth.log)
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/$(LEVEL:pcr_%=%)_floorplan.tcl \
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(sort flow/$(DESIGN:pcr_%=%)_floorplan.tcl $(wildcard flow/$(LEVEL:pcr_%=%)_floorplan.tcl)) \
 	flow/scan_replace.tcl flow/pdn.tcl
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v $(BLOCK_VIEWS) FORCE
@@ -117,7 +130,7 @@ STAGE_SCRIPTS := flow/stage.tcl flow/timing.tcl
 
 # The top builds its own core clock trunk and reads the slice's views at every corner, so it has stage scripts
 # of its own. The first script of each list is the one that runs.
-ifeq ($(LEVEL),pcr_top)
+ifeq ($(DESIGN),pcr_top)
 CTS_SCRIPTS := flow/top_cts.tcl flow/top_trunk.tcl flow/top_clock.tcl
 ROUTE_SCRIPTS := flow/top_route.tcl flow/top_clock.tcl flow/routed_eco.tcl scripts/scale_spef.py
 FINISH_SCRIPTS := flow/top_finish.tcl flow/top_clock.tcl
@@ -156,12 +169,12 @@ $(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def flow/route_image.tcl
 # The routed DEF with the kit's cell and memory layouts; the memory names come from the level's settings.
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MEMORIES := $(shell sed -n 's/^set memories {\(.*\)}.*/\1/p' flow/$(LEVEL).tcl)
+MEMORIES := $(shell sed -n 's/^set memories {\(.*\)}.*/\1/p' flow/$(DESIGN).tcl)
 STREAM_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) $(BLOCK_LEFS)
 STREAM_LAYOUTS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/gds/$(memory).gds) \
-	$(foreach block,$(BLOCKS),build/$(block)/final/final.gds)
+	$(foreach block,$(BLOCK_LEVEL),build/$(block)/final/final.gds)
 STREAM_TECH := $(KIT_PLATFORM)/sg13g2.lyt
 STREAM_MAP := $(KIT_PLATFORM)/sg13g2.map
 

@@ -37,7 +37,7 @@ if {$measure_latency} {
     foreach memory $memories {
       read_liberty -corner $corner_name $sram_views/lib/${memory}_$memory_view.lib
     }
-    foreach block $blocks {
+    foreach block $block_levels {
       read_liberty -corner $corner_name build/$block/$views/${block}_$corner_name.lib
     }
   }
@@ -166,7 +166,7 @@ foreach sink $sinks {
     fail "$name/[[$iterm getMTerm] getName] is clocked through $root"
     continue
   }
-  if {$level ne "pcr_top"} {
+  if {$design ne "pcr_top"} {
     if {$root ne $core_port} {
       fail "$name is clocked from $root"
     }
@@ -199,7 +199,7 @@ say "local gates: [dict size $local_gates], with the sinks behind them"
 foreach key [lsort [dict keys $behind_local]] {
   say [format "  %-40s %6d" $key [dict get $behind_local $key]]
 }
-if {$level eq "pcr_top"} {
+if {$design eq "pcr_top"} {
   say "core sinks by regional gate"
   foreach key [lsort [dict keys $behind]] {
     say [format "  %-40s %6d" $key [dict get $behind $key]]
@@ -282,7 +282,7 @@ if {$measure_latency} {
   foreach corner_name {slow fast} {
     with_output_to_variable text [list report_clock_latency -scenes $corner_name -include_internal_latency -digits 3]
     puts $raw "$corner_name\n$text"
-    dict for {clock limit} [dict get $limits $level] {
+    dict for {clock limit} [dict get $limits $design] {
       set figures [latency_of $text $clock]
       if {[llength $figures] != 2} {
         fail "no latency of clock $clock at $corner_name"

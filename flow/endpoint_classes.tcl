@@ -35,7 +35,7 @@ proc endpoint_class {path_end start end} {
   }
   if {[$start is_top_level_port] || [$end is_top_level_port]} {
     set port [expr {[$start is_top_level_port] ? [get_full_name $start] : [get_full_name $end]}]
-    if {$::level eq "pcr_slice"} {
+    if {$::design eq "pcr_slice"} {
       return "slice port"
     }
     return "top port [lindex [split $port _] 0]"

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_libraries
 read_verilog $build/synth/synth.v
-link_design $level
+link_design $design
 set_wire_values
 set block [ord::get_db_block]
 

@@ -32,7 +32,8 @@ if {[llength $blocks] > 0} {
       lappend block_edges [list [microns [$box xMin]] [microns [$box xMax]]]
     }
   }
-  set block_edges [lsort -real -index 0 $block_edges]
+  # Blocks stacked in one column share their channels, so each column counts once.
+  set block_edges [lsort -unique -real -index 0 $block_edges]
   set pair_width [expr {3 * $strap_width}]
   for {set index 1} {$index < [llength $block_edges]} {incr index} {
     set channel_left [lindex $block_edges [expr {$index - 1}] 1]

@@ -8,6 +8,12 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(NUM)
 
 source flow/$level.tcl
+if {![info exists design]} {
+  set design $level
+}
+if {![info exists block_levels]} {
+  set block_levels $blocks
+}
 
 # LIBRARIES
 set corner_names {
@@ -23,9 +29,9 @@ foreach memory $memories {
   lappend lef_files $sram_views/lef/$memory.lef
   lappend lib_files $sram_views/lib/${memory}_$memory_view.lib
 }
-foreach block $blocks {
-  lappend lef_files build/$block/$block_views/$block.lef
-  lappend lib_files build/$block/$block_views/${block}_$corner.lib
+foreach block_level $block_levels {
+  lappend lef_files build/$block_level/$block_views/$block_level.lef
+  lappend lib_files build/$block_level/$block_views/${block_level}_$corner.lib
 }
 
 proc read_libraries {} {

@@ -52,6 +52,28 @@ foreach bank $banks y $bank_rows orientation $bank_orientations {
 }
 
 # PINS
-# Every port faces the top's spine on the south edge.
-set_io_pin_constraint -direction input -region [lindex $pin_sides 0]:*
-set_io_pin_constraint -direction output -region [lindex $pin_sides 0]:*
+# Every port faces the top's spine on the south edge, along the whole edge or only along the logic column east
+# of the banks. The clock pin then stands at the column's west end, the end nearer the top's clock root.
+if {[info exists pins_along_logic] && $pins_along_logic} {
+  set pin_west [snap [expr {$margin_x + $bank_width + $macro_halo}] $site_width]
+  set pin_span [format "%.2f-%.2f" [expr {$pin_west + 44}] [expr {$die_width - $margin_x}]]
+  place_pin -pin_name core_clk -layer [lindex $pin_layers 1 0] -location [list [expr {$pin_west + 2 * $site_width}] 0] \
+    -force_to_die_boundary
+  # The pins whose paths reach the regional gates' enable registers beside the top's clock root, next to the clock.
+  set west_span [format "%.2f-%.2f" [expr {$pin_west + 4}] [expr {$pin_west + 40}]]
+  set west_names {}
+  set other_names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in $west_end_pins} {
+      lappend west_names $name
+    } elseif {$name ne "core_clk"} {
+      lappend other_names $name
+    }
+  }
+  set_io_pin_constraint -pin_names $west_names -region [lindex $pin_sides 0]:$west_span
+  set_io_pin_constraint -pin_names $other_names -region [lindex $pin_sides 0]:$pin_span
+} else {
+  set_io_pin_constraint -direction input -region [lindex $pin_sides 0]:*
+  set_io_pin_constraint -direction output -region [lindex $pin_sides 0]:*
+}

@@ -102,7 +102,7 @@ proc core_branches {} {
 # tables of its timing view at the given port slew.
 proc view_insertion {corner_name slew} {
   if {![info exists ::view_tables($corner_name)]} {
-    set block [lindex $::blocks 0]
+    set block [lindex $::block_levels 0]
     set file [open build/$block/$::block_views/${block}_$corner_name.lib]
     set text [read $file]
     close $file
@@ -232,7 +232,7 @@ proc pad_branch {head sinks clock target name {estimate placement} {overshoot ""
 # top's registers, so that the middle of its banks' range lands on their target: half the sum of the earliest
 # and latest bank offsets in the slice's clock record at slow, negated.
 proc slice_lift {} {
-  set block [lindex $::blocks 0]
+  set block [lindex $::block_levels 0]
   set source [open build/$block/$::block_views/${block}_slow.clock]
   set offsets {}
   foreach line [split [read $source] \n] {

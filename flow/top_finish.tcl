@@ -4,7 +4,7 @@ set dir $build/final
 
 # SLICE VIEWS
 foreach corner_name $repair_corners {
-  foreach block_name $blocks {
+  foreach block_name $block_levels {
     read_liberty -corner $corner_name build/$block_name/$block_views/${block_name}_$corner_name.lib
   }
 }

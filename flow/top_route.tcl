@@ -4,7 +4,7 @@ set dir $build/route
 
 # SLICE VIEWS
 foreach corner_name $repair_corners {
-  foreach block_name $blocks {
+  foreach block_name $block_levels {
     read_liberty -corner $corner_name build/$block_name/$block_views/${block_name}_$corner_name.lib
   }
 }
@@ -29,7 +29,8 @@ proc add_diode {net x y} {
   incr ::diodes
 }
 foreach slice [instances_of pcr_slice $slice_pattern] {
-  set south [microns [[$slice getBBox] yMin]]
+  # Diodes stand just outside the pin edge, which faces north on a mirrored slice.
+  set pin_side [expr {[$slice getOrient] eq "MX" ? [microns [[$slice getBBox] yMax]] + 4.0 : [microns [[$slice getBBox] yMin]] - 4.0}]
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -37,7 +38,7 @@ foreach slice [instances_of pcr_slice $slice_pattern] {
     }
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      add_diode $net [microns $x] [expr {$south - 4.0}]
+      add_diode $net [microns $x] $pin_side
     } elseif {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       set loads {}

@@ -110,7 +110,6 @@ puts "ungated: [llength $free_pins] registers"
 # A branch climbs from its gate to its lane and runs east along it with a buffer every trunk step. A slice
 # branch ends in a buffer just below the slice's clock pin. The stats and front-end branches end at the middle
 # of their registers, where the tree builder takes over.
-set spine_top [microns [lindex [[lindex [instances_of pcr_slice $slice_pattern] 0] getLocation] 1]]
 foreach branch $branch_order {
   set gate [dict get $branches $branch gate]
   set gclk [[$gate findITerm GCLK] getNet]
@@ -126,8 +125,14 @@ foreach branch $branch_order {
   }
   set end_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set end_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  # A slice's lane runs outside its pin edge: below a slice in R0, above a mirrored one.
   if {[string match slice_* $branch]} {
-    set end_y [expr {$spine_top - $slice_lane}]
+    set slice [$block findInst u_$branch]
+    if {[$slice getOrient] eq "MX"} {
+      set end_y [expr {[microns [[$slice getBBox] yMax]] + $slice_lane}]
+    } else {
+      set end_y [expr {[microns [[$slice getBBox] yMin]] - $slice_lane}]
+    }
   }
 
   # Buffers every trunk step along the climb to the lane and the run east, the last one at the branch end.

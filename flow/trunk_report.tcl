@@ -5,7 +5,7 @@ set report_file $::env(CHECK_REPORT)
 # ROUTED TOP
 # The final database with the slice's views at both corners and the extracted parasitics.
 foreach corner_name $repair_corners {
-  foreach block_name $blocks {
+  foreach block_name $block_levels {
     read_liberty -corner $corner_name build/$block_name/$block_views/${block_name}_$corner_name.lib
   }
 }
@@ -41,7 +41,7 @@ close $source
 
 set bank_latency {}
 foreach corner_name $repair_corners {
-  set source [open build/pcr_slice/$block_views/pcr_slice_$corner_name.clock]
+  set source [open build/$block_levels/$block_views/${block_levels}_$corner_name.clock]
   foreach line [split [read $source] \n] {
     if {[regexp {bank_latency_ns (\S+) ([0-9.]+)} $line -> pin latency]} {
       dict set bank_latency $corner_name $pin $latency

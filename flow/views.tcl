@@ -52,7 +52,7 @@ proc set_header {file text} {
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
 set_header $dir/${level}_$corner.lib "/* written by make views from flow/views.tcl, corner $corner */"
 # The clock record gives the level above the partition's insertion, so the top writes none.
-if {$level eq "pcr_slice"} {
+if {$design eq "pcr_slice"} {
   set scene [[lindex [sta::scenes] 0] name]
   write_clock_record $dir/${level}_$corner.clock [list $scene]
 }
