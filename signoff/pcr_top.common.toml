@@ -1,13 +1,11 @@
 include = "signoff/pcr_top.limits.toml"
-design = "designs/pcr_top.json"
+design = "designs/$level.json"
 
+# Each top level that includes this file names itself and its slice level under [vars].
 [files]
-synth = "build/pcr_top/synth/synth.v"
-def = "build/pcr_top/final/final.def"
-gds = "build/pcr_top/final/final.gds"
-
-[vars]
-slice_views = "build/pcr_slice/views"
+synth = "build/$level/synth/synth.v"
+def = "build/$level/final/final.def"
+gds = "build/$level/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -74,9 +72,9 @@ model = "tb/pcr_sram_1p_512x64_model.sv"
 
 [[macro]]
 name = "pcr_slice"
-lef = "$slice_views/pcr_slice.lef"
-gds = "build/pcr_slice/final/final.gds"
-lib = { slow = "$slice_views/pcr_slice_slow.lib", typical = "$slice_views/pcr_slice_typ.lib", fast = "$slice_views/pcr_slice_fast.lib" }
+lef = "$slice_views/$slice_level.lef"
+gds = "build/$slice_level/final/final.gds"
+lib = { slow = "$slice_views/${slice_level}_slow.lib", typical = "$slice_views/${slice_level}_typ.lib", fast = "$slice_views/${slice_level}_fast.lib" }
 
 # RESETS
 [[crossing]]
@@ -180,12 +178,12 @@ to_ns = "load_end_ns"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/pcr_top.lef"
-built = "build/pcr_top/views/pcr_top.lef"
+committed = "views/$level.lef"
+built = "build/$level/views/$level.lef"
 
 [[rebuilt]]
-committed = "views/pcr_top_*.lib"
-built = "build/pcr_top/views/pcr_top_*.lib"
+committed = "views/${level}_*.lib"
+built = "build/$level/views/${level}_*.lib"
 
 # POWER GOAL
 # The speed plan scales release 1.2's figure (65.921 mW at 8.333 ns) to 7.5 ns and adds its estimate of the
