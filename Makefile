@@ -95,6 +95,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(sort flow/$(DESIGN:pcr_%=%)_floorplan.tcl $(wildcard flow/$(LEVEL:pcr_%=%)_floorplan.tcl)) \
+	$(wildcard flow/$(LEVEL:pcr_%=%)_fences.tcl) \
 	flow/scan_replace.tcl flow/pdn.tcl
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v $(BLOCK_VIEWS) FORCE
@@ -202,21 +203,26 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/inputs.sha256
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
+SIGNOFF_LEVELS := pcr_slice pcr_top pcr_slice_square pcr_top_square
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_DIR)/summary.txt
 	@$(MAKE) --no-print-directory NUM=$(SIGNOFF_CORES) views-slice gds-slice gds-top final-top views-top \
+		views-slice-square gds-slice-square gds-top-square final-top-square views-top-square \
 		|| { echo "layout: FAILED" >> $(SIGNOFF_DIR)/summary.txt; cat $(SIGNOFF_DIR)/summary.txt; exit 1; }
-	@for level in pcr_slice pcr_top; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 		echo "$$level: $$(tail -n 1 $(SIGNOFF_DIR)/$$level.log)" >> $(SIGNOFF_DIR)/summary.txt; \
 	done
-	@for check in $(CHECK_TARGETS); do \
-		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
-		then echo "$$check: PASS" >> $(SIGNOFF_DIR)/summary.txt; \
-		else echo "$$check: FAIL ($$(grep -E '^(FAIL|NOT RUN)' $(SIGNOFF_DIR)/$$check.log | head -n 1))" >> $(SIGNOFF_DIR)/summary.txt; fi; \
+	@for pair in pcr_slice:pcr_top pcr_slice_square:pcr_top_square; do \
+		slice=$${pair%%:*}; top=$${pair#*:}; \
+		for check in $(CHECK_TARGETS); do \
+			if $(MAKE) --no-print-directory SLICE_LEVEL=$$slice TOP_LEVEL=$$top $$check > $(SIGNOFF_DIR)/$$top.$$check.log 2>&1; \
+			then echo "$$top $$check: PASS" >> $(SIGNOFF_DIR)/summary.txt; \
+			else echo "$$top $$check: FAIL ($$(grep -E '^(FAIL|NOT RUN)' $(SIGNOFF_DIR)/$$top.$$check.log | head -n 1))" >> $(SIGNOFF_DIR)/summary.txt; fi; \
+		done; \
 	done
 	@cat $(SIGNOFF_DIR)/summary.txt
 	@! grep -qv -e ': SIGNOFF PASS' -e ': PASS$$' $(SIGNOFF_DIR)/summary.txt

@@ -56,6 +56,11 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 source flow/scan_replace.tcl
 read_constraints
 
+# FENCES
+if {[info exists fence_script]} {
+  source $fence_script
+}
+
 # POWER GRID
 source flow/pdn.tcl
 

@@ -13,5 +13,9 @@ set placed_growth 1.12                ;# placed cells over synthesized, release 
 set spine_density 0.56                ;# placed cells over the spine's free area, release 1.3.1's
 set die_area_limit 9.2e6              ;# um2, the top's die goal
 set aspect_limit 1.25
-set tap_receivers {u_tap_rx_a u_tap_rx_b} ;# held in the west part of the spine, tap A in its upper half
+# Fencing the tap receivers at 0.65 in the spine's west part overflowed global routing east of the fences (526%
+# at 850 1397 um), so they are left free, and the strip is closed to the placer instead.
+set tap_receivers {}                  ;# receivers fenced in the west part of the spine, tap A in its upper half
 set tap_region_density 0.65
+set fence_script flow/top_square_fences.tcl
+set gate_corner 250.0                 ;# um of the strip's south end left to the gates and the trunk root

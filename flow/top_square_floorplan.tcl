@@ -69,33 +69,6 @@ foreach memory $stats {
 }
 set memory_row_west [expr {$core_east - $stats_east_band - $memory_row_width}]
 
-# TAP RECEIVERS
-# Each receiver is fenced in the west part of the spine, on the half where its pins are, wide enough for its
-# cells at the fence density. Its repair and clock buffers join no fence.
-set half_height [expr {$spine / 2 - $macro_halo}]
-foreach receiver $tap_receivers y0 [list [expr {$spine_south + $spine / 2}] [expr {$spine_south + $macro_halo}]] {
-  set area 0.0
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match $receiver.* [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      lappend members $inst
-    }
-  }
-  set width [snap [expr {$area * $placed_growth / $tap_region_density / $half_height}] $site_width]
-  set x0 [expr {$margin_x + $strip_width}]
-  set region [odb::dbRegion_create $block ${receiver}_region]
-  set units [$block getDbUnitsPerMicron]
-  odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-    [expr {round(($x0 + $width) * $units)}] [expr {round(($y0 + $half_height) * $units)}]
-  set group [odb::dbGroup_create $region ${receiver}_group]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "%s: %d cells fenced in %.1f x %.1f um at %.1f %.1f" $receiver [llength $members] $width $half_height $x0 $y0]
-}
-
 # PINS
 proc ports_matching {patterns} {
   set names {}
