@@ -1,6 +1,10 @@
 # LAYOUT UNDER CHECK
-CHECK_DIR ?= build/checks
-CHECK_TOP_DIR ?= build/pcr_top
+# The first chip's levels by default; SLICE_LEVEL=pcr_slice_square TOP_LEVEL=pcr_top_square checks the derivative.
+SLICE_LEVEL ?= pcr_slice
+TOP_LEVEL ?= pcr_top
+CHECK_DIR ?= $(if $(filter pcr_top,$(TOP_LEVEL)),build/checks,build/checks_square)
+CHECK_SLICE_DIR ?= build/$(SLICE_LEVEL)
+CHECK_TOP_DIR ?= build/$(TOP_LEVEL)
 CHECK_RTL_DIR ?= rtl
 CHECK_TB_DIR ?= tb
 
@@ -23,11 +27,11 @@ checks: $(CHECK_TARGETS)
 # Each level is checked on its routed netlist where one exists, else on a netlist written from its placed database.
 # The checks read what the flow left in build/ and never start a flow step themselves.
 stage_of = $(if $(wildcard $(1)/final/final.v),final,place)
-SLICE_STAGE := $(call stage_of,build/pcr_slice)
+SLICE_STAGE := $(call stage_of,$(CHECK_SLICE_DIR))
 TOP_STAGE := $(call stage_of,$(CHECK_TOP_DIR))
 netlist_of = $(if $(filter final,$(3)),$(2)/final/final.v,$(CHECK_DIR)/$(1)/place.v)
 
-SLICE_NETLIST ?= $(call netlist_of,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
+SLICE_NETLIST ?= $(call netlist_of,pcr_slice,$(CHECK_SLICE_DIR),$(SLICE_STAGE))
 TOP_NETLIST ?= $(call netlist_of,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
 
 # Fails the named check when a file it reads is missing.
@@ -48,14 +52,14 @@ fi
 endef
 
 define netlists
-$(call placed_netlist,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
+$(call placed_netlist,pcr_slice,$(CHECK_SLICE_DIR),$(SLICE_STAGE))
 $(call placed_netlist,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
 $(call need,$(1),$(SLICE_NETLIST) $(TOP_NETLIST))
 endef
 
 # SCAN SHIFT
 # A chain record other than the flow's (SCAN_CHAINS_SLICE, SCAN_CHAINS_TOP) is judged against the same netlist.
-SCAN_CHAINS_SLICE ?= build/pcr_slice/place/scan_chains.txt
+SCAN_CHAINS_SLICE ?= $(CHECK_SLICE_DIR)/place/scan_chains.txt
 SCAN_CHAINS_TOP ?= $(CHECK_TOP_DIR)/place/scan_chains.txt
 
 define scan_level
@@ -127,7 +131,7 @@ CLOCK_FAULT ?=
 define clocks_level
 @mkdir -p $(CHECK_DIR)/clocks
 $(call need,check-clocks,$(2)/$(3)/$(3).odb)
-@LEVEL=$(1) BUILD_DIR=$(2) FUNC_SDC=constraints/$(1).func.sdc CHECK_STAGE=$(3) \
+@LEVEL=$(1) BUILD_DIR=$(2) FUNC_SDC=constraints/$(patsubst %_square,%,$(1)).func.sdc CHECK_STAGE=$(3) \
 	CHECK_DB=$(2)/$(3)/$(3).odb CHECK_REPORT=$(CHECK_DIR)/clocks/$(1).rpt CHECK_FAULT=$(CLOCK_FAULT) \
 	$(call check_layout,flow/check_clocks.tcl,$(CHECK_DIR)/clocks/$(1).log); \
 	status=$$?; \
@@ -137,8 +141,8 @@ endef
 
 check-clocks:
 	@rm -f $(CHECK_DIR)/clocks/*.rpt
-	$(call clocks_level,pcr_slice,build/pcr_slice,$(SLICE_STAGE))
-	$(call clocks_level,pcr_top,$(CHECK_TOP_DIR),$(TOP_STAGE))
+	$(call clocks_level,$(SLICE_LEVEL),$(CHECK_SLICE_DIR),$(SLICE_STAGE))
+	$(call clocks_level,$(TOP_LEVEL),$(CHECK_TOP_DIR),$(TOP_STAGE))
 	@if [ "$(TOP_STAGE)" != final ]; then \
 		echo "OPEN check-clocks: structure passes at both levels; top insertion and skew not measured until the top is routed"; \
 		exit 1; \
@@ -148,10 +152,10 @@ check-clocks:
 # UTILIZATION
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-UTILIZATION_DEF_SLICE ?= build/pcr_slice/floorplan/floorplan.def
-UTILIZATION_DEF_TOP ?= build/pcr_top/floorplan/floorplan.def
-UTILIZATION_FLOORPLAN_SLICE ?= build/pcr_slice/floorplan/floorplan.settings
-UTILIZATION_FLOORPLAN_TOP ?= build/pcr_top/floorplan/floorplan.settings
+UTILIZATION_DEF_SLICE ?= $(CHECK_SLICE_DIR)/floorplan/floorplan.def
+UTILIZATION_DEF_TOP ?= $(CHECK_TOP_DIR)/floorplan/floorplan.def
+UTILIZATION_FLOORPLAN_SLICE ?= $(CHECK_SLICE_DIR)/floorplan/floorplan.settings
+UTILIZATION_FLOORPLAN_TOP ?= $(CHECK_TOP_DIR)/floorplan/floorplan.settings
 
 check-utilization:
 	@status=0; \
@@ -171,12 +175,12 @@ check-utilization:
 POWER_DIR := $(CHECK_DIR)/power
 POWER_TEST ?= +test=133mhz/workload +period_ns=7.5
 POWER_LOAD_LIMIT ?= 58.3
-SLICE_SPEF ?= build/pcr_slice/final/final.spef
+SLICE_SPEF ?= $(CHECK_SLICE_DIR)/final/final.spef
 TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),$(CHECK_TOP_DIR)/final/final.spef)
 POWER_ESTIMATE := $(if $(TOP_SPEF),,placed top netlist without parasitics)
 
 define power_window
-LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CORNER=typ FUNC_SDC=constraints/pcr_top.func.sdc \
+LEVEL=$(TOP_LEVEL) BUILD_DIR=$(CHECK_TOP_DIR) CORNER=typ FUNC_SDC=constraints/pcr_top.func.sdc \
 	CHECK_REPORT=$(POWER_DIR)/$(1).rpt CHECK_SLICE_NETLIST=$(POWER_DIR)/pcr_slice.v \
 	CHECK_TOP_NETLIST=$(POWER_DIR)/pcr_top.v CHECK_TOP_SPEF=$(if $(TOP_SPEF),$(POWER_DIR)/pcr_top.spef) \
 	CHECK_SLICE_SPEF=$(POWER_DIR)/pcr_slice.spef CHECK_VCD=$(POWER_DIR)/workload.vcd \
@@ -238,15 +242,15 @@ power-groups:
 POWER_VERDICT ?= $(POWER_DIR)/verdict.txt
 TRUNK_DIR := $(CHECK_DIR)/trunk
 TRUNK_INPUTS := $(CHECK_TOP_DIR)/final/final.odb $(CHECK_TOP_DIR)/final/final.spef $(CHECK_TOP_DIR)/final/final.v \
-	build/pcr_slice/final/final.v build/pcr_slice/final/final.spef \
-	$(foreach corner,slow fast,build/pcr_slice/views/pcr_slice_$(corner).lib build/pcr_slice/views/pcr_slice_$(corner).clock)
+	$(CHECK_SLICE_DIR)/final/final.v $(CHECK_SLICE_DIR)/final/final.spef \
+	$(foreach corner,slow fast,$(CHECK_SLICE_DIR)/views/$(SLICE_LEVEL)_$(corner).lib $(CHECK_SLICE_DIR)/views/$(SLICE_LEVEL)_$(corner).clock)
 TRUNK_SECTIONS := CORNER.slow CORNER.fast LIMITS SRAM.CLOCK.PINS ENABLE.TIMING POWER
 
 define trunk_session
-LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) FUNC_SDC=constraints/pcr_top.func.sdc CHECK_REPORT=$(TRUNK_DIR)/$(2).txt \
-	CHECK_FLAT=$(TRUNK_DIR)/flat.txt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
+LEVEL=$(TOP_LEVEL) BUILD_DIR=$(CHECK_TOP_DIR) FUNC_SDC=constraints/pcr_top.func.sdc CHECK_REPORT=$(TRUNK_DIR)/$(2).txt \
+	CHECK_FLAT=$(TRUNK_DIR)/flat.txt CHECK_SLICE_NETLIST=$(CHECK_SLICE_DIR)/final/final.v \
 	CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final/final.v CHECK_TOP_SPEF=$(CHECK_TOP_DIR)/final/final.spef \
-	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
+	CHECK_SLICE_SPEF=$(CHECK_SLICE_DIR)/final/final.spef \
 	$(call check_layout,$(1),$(TRUNK_DIR)/$(2).log) \
 	|| { tail -n 20 $(TRUNK_DIR)/$(2).log; echo "FAIL trunk-report: $(1) did not finish"; exit 1; }
 endef
@@ -254,7 +258,7 @@ endef
 # The power figure counts as this layout's only when check-power read the same netlists and parasitics.
 define power_source
 if cmp -s $(POWER_DIR)/pcr_top.spef $(CHECK_TOP_DIR)/final/final.spef && cmp -s $(POWER_DIR)/pcr_slice.spef \
-	build/pcr_slice/final/final.spef && cmp -s $(POWER_DIR)/pcr_top.v $(CHECK_TOP_DIR)/final/final.v; \
+	$(CHECK_SLICE_DIR)/final/final.spef && cmp -s $(POWER_DIR)/pcr_top.v $(CHECK_TOP_DIR)/final/final.v; \
 then echo "the same netlists and parasitics"; else echo "other netlists or parasitics than this layout"; fi
 endef
 
@@ -285,7 +289,7 @@ trunk-report:
 # corner, read from that run's constraints as it applied them, so port paths are judged flat against the same
 # reference. The run must have timed this very layout.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
-SIGNOFF_TOP_RUN ?= build/signoff/pcr_top
+SIGNOFF_TOP_RUN ?= build/signoff/$(TOP_LEVEL)
 FLAT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 corner_folder = $(patsubst $(1):%,%,$(filter $(1):%,$(FLAT_CORNERS)))
 
@@ -294,10 +298,10 @@ sed -n 's/.*-clock \[get_clocks {\([a-z_]*\)}\].*-reference_pin \[get_pins {\([^
 	$(SIGNOFF_TOP_RUN)/timing/$(1)/$(call corner_folder,$(2))/effective.sdc | sort -u > $(FLAT_DIR)/$(1).$(2).references
 python3 scripts/flat_sdc.py constraints/pcr_top.$(1).sdc $(FLAT_DIR)/$(1).$(2).references $(FLAT_DIR)/$(1).$(2).sdc \
 	|| { echo "FAIL check-flat-timing: no flat constraints for $(1) at $(2)"; exit 1; }
-LEVEL=pcr_top BUILD_DIR=$(CHECK_TOP_DIR) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(FLAT_DIR)/$(1).$(2).sdc \
-	CHECK_REPORT=$(FLAT_DIR)/$(1).$(2).rpt CHECK_SLICE_NETLIST=build/pcr_slice/final/final.v \
+LEVEL=$(TOP_LEVEL) BUILD_DIR=$(CHECK_TOP_DIR) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(FLAT_DIR)/$(1).$(2).sdc \
+	CHECK_REPORT=$(FLAT_DIR)/$(1).$(2).rpt CHECK_SLICE_NETLIST=$(CHECK_SLICE_DIR)/final/final.v \
 	CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final/final.v CHECK_TOP_SPEF=$(CHECK_TOP_DIR)/final/final.spef \
-	CHECK_SLICE_SPEF=build/pcr_slice/final/final.spef \
+	CHECK_SLICE_SPEF=$(CHECK_SLICE_DIR)/final/final.spef \
 	$(call check_layout,flow/check_flat_timing.tcl,$(FLAT_DIR)/$(1).$(2).log) \
 	|| { tail -n 20 $(FLAT_DIR)/$(1).$(2).log; echo "FAIL check-flat-timing: the $(1) mode at $(2) did not run"; exit 1; }
 endef
@@ -307,7 +311,7 @@ check-flat-timing:
 		echo "NOT RUN check-flat-timing: it needs both levels routed (slice $(SLICE_STAGE), top $(TOP_STAGE))"; \
 		exit 1; \
 	fi
-	$(call need,check-flat-timing,$(CHECK_TOP_DIR)/final/final.spef build/pcr_slice/final/final.spef)
+	$(call need,check-flat-timing,$(CHECK_TOP_DIR)/final/final.spef $(CHECK_SLICE_DIR)/final/final.spef)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.references $(FLAT_DIR)/*.sdc
 	@cmp -s $(SIGNOFF_TOP_RUN)/layout/final.def $(CHECK_TOP_DIR)/final/final.def || { \
@@ -329,16 +333,16 @@ check-flat-timing:
 # The slice's LEF as the top reads it: signal pins on the south edge facing the spine, obstructions over its
 # routing layers, supply straps on TopMetal1 for the top's grid, and the top's stage logs.
 # The slice leaves scan_mode unread, so the router finds no gate behind that pin and warns about it.
-ABSTRACT_LEF ?= build/pcr_slice/views/pcr_slice.lef
-ABSTRACT_LOGS := $(foreach stage,floorplan place cts route,build/pcr_top/$(stage)/$(stage).log) \
-	build/pcr_top/final/finish.log
+ABSTRACT_LEF ?= $(CHECK_SLICE_DIR)/views/$(SLICE_LEVEL).lef
+ABSTRACT_LOGS := $(foreach stage,floorplan place cts route,$(CHECK_TOP_DIR)/$(stage)/$(stage).log) \
+	$(CHECK_TOP_DIR)/final/finish.log
 
 check-abstract: SHELL := /bin/bash
 check-abstract:
-	$(call need,check-abstract,$(ABSTRACT_LEF) build/pcr_slice/views/pcr_slice.v $(CHECK_TOP_DIR)/final/final.def \
+	$(call need,check-abstract,$(ABSTRACT_LEF) $(CHECK_SLICE_DIR)/views/$(SLICE_LEVEL).v $(CHECK_TOP_DIR)/final/final.def \
 		$(ABSTRACT_LOGS))
 	@mkdir -p $(CHECK_DIR)/abstract
-	@python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --macro pcr_slice --netlist build/pcr_slice/views/pcr_slice.v \
+	@python3 scripts/check_abstract.py --lef $(ABSTRACT_LEF) --macro pcr_slice --netlist $(CHECK_SLICE_DIR)/views/$(SLICE_LEVEL).v \
 		--top-def $(CHECK_TOP_DIR)/final/final.def --pin-edge south \
 		--obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5 --supply-layers TopMetal1 \
 		--log $(ABSTRACT_LOGS) --allow-warning 'pcr_slice/scan_mode' \
@@ -347,13 +351,13 @@ check-abstract:
 # SLICE EDGE METAL
 # The top's checks read the slice as a black box without its vias, so the slice's own wires and pins between its
 # rows and its outline must meet each layer's minimum area without the metal of the vias on them.
-EDGE_METAL_GDS ?= build/pcr_slice/final/final.gds
+EDGE_METAL_GDS ?= $(CHECK_SLICE_DIR)/final/final.gds
 
 check-edge-metal: SHELL := /bin/bash
 check-edge-metal:
-	$(call need,check-edge-metal,$(EDGE_METAL_GDS) build/pcr_slice/final/final.def)
+	$(call need,check-edge-metal,$(EDGE_METAL_GDS) $(CHECK_SLICE_DIR)/final/final.def)
 	@mkdir -p $(CHECK_DIR)/edge_metal
-	@python3 scripts/check_edge_metal.py --gds $(EDGE_METAL_GDS) --def build/pcr_slice/final/final.def \
+	@python3 scripts/check_edge_metal.py --gds $(EDGE_METAL_GDS) --def $(CHECK_SLICE_DIR)/final/final.def \
 		--cell pcr_slice --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --layers Metal1 Metal2 Metal3 Metal4 Metal5 \
 		| tee $(CHECK_DIR)/edge_metal/verdict.txt; exit $${PIPESTATUS[0]}
@@ -369,7 +373,7 @@ manifest:
 # The slice's RTL, synthesized in a folder of its own, proved equal to the RTL of the release named by its
 # commit, from reset. With the flow's own proof of the placed netlist against this RTL, an RTL change that keeps
 # every register is proved against the release.
-RTL_RELEASE ?= ea80fe4
+RTL_RELEASE ?= 512657b
 RTL_EQUIVALENCE_DIR := $(CHECK_DIR)/rtl_equivalence
 
 check-rtl-equivalence:
@@ -380,7 +384,7 @@ check-rtl-equivalence:
 			|| { echo "FAIL check-rtl-equivalence: $$file is not in $(RTL_RELEASE)"; exit 1; }; \
 	done
 	cp $(CELL_LIBERTY) $(BANK_LIBERTY) $(RTL_EQUIVALENCE_DIR)/in/
-	LEVEL=pcr_slice SYNTH_DIR=$(RTL_EQUIVALENCE_DIR)/synth RTL_FILES="$(RTL_FILES)" NUM=4 \
+	LEVEL=pcr_slice DESIGN=pcr_slice SYNTH_DIR=$(RTL_EQUIVALENCE_DIR)/synth RTL_FILES="$(RTL_FILES)" NUM=4 \
 		$(call synthesize,$(RTL_EQUIVALENCE_DIR)/synth/synth.log) \
 	  || { tail -n 20 $(RTL_EQUIVALENCE_DIR)/synth/synth.log; echo "FAIL check-rtl-equivalence: synthesis stopped"; exit 1; }
 	cp $(RTL_EQUIVALENCE_DIR)/synth/synth.v $(RTL_EQUIVALENCE_DIR)/in/netlist.v

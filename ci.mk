@@ -2,7 +2,7 @@ CI_DIR := build/ci
 CI_CORES := 4
 comma := ,
 
-.PHONY: ci ci-mutants ci-model ci-bench ci-place-slice ci-equivalence ci-place-top ci-early \
+.PHONY: ci ci-mutants ci-model ci-bench ci-place-slice ci-equivalence ci-place-top ci-place-square ci-validate-square ci-early \
 	ci-placement-checks ci-floorplan-checks ci-coverage
 
 # Runs one landing step, adds its time to the record and stops at its failure.
@@ -22,6 +22,8 @@ ci:
 	$(call ci_step,slice placement,ci-place-slice)
 	$(call ci_step,slice equivalence,ci-equivalence)
 	$(call ci_step,top placement,ci-place-top)
+	$(call ci_step,derivative placement,ci-place-square)
+	$(call ci_step,derivative configurations,ci-validate-square)
 	$(call ci_step,early sign-off,ci-early)
 	$(call ci_step,placement checks,ci-placement-checks)
 	$(call ci_step,floorplan checks,ci-floorplan-checks)
@@ -80,6 +82,15 @@ ci-place-slice:
 ci-place-top:
 	$(MAKE) --no-print-directory place-top
 
+# The near-square derivative, its slice to views and its top placed.
+ci-place-square:
+	$(MAKE) --no-print-directory place-slice-square place-top-square
+
+ci-validate-square:
+	signoff validate signoff/pcr_slice_square.toml
+	signoff validate signoff/pcr_top_square.toml
+	signoff validate signoff/pcr_top_square_full_deck.toml
+
 # EQUIVALENCE
 # The proof runs in the real folder behind any link in the path, with its inputs one folder below.
 EQUIVALENCE_DIR := $(CI_DIR)/equivalence
@@ -117,7 +128,7 @@ ci-placement-checks:
 
 # FLOORPLAN CHECKS
 ci-floorplan-checks:
-	for level in pcr_slice pcr_top; do \
+	for level in pcr_slice pcr_top pcr_slice_square pcr_top_square; do \
 	  python3 scripts/check_floorplan.py $$level --settings flow/$$level.tcl \
 	    --floorplan build/$$level/floorplan/floorplan.settings --def build/$$level/place/place.def \
 	    --chains build/$$level/place/scan_chains.txt || exit 1; \

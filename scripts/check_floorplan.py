@@ -42,8 +42,26 @@ TARGETS = {
     },
 }
 
+# The near-square derivative keeps every target of the level it derives from, in an outline of at most 1.25:1
+# with the slices in two rows around the spine.
+TARGETS["pcr_slice_square"] = dict(TARGETS["pcr_slice"])
+TARGETS["pcr_top_square"] = dict(TARGETS["pcr_top"], max_aspect=1.25, slice_rows=2)
+
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 MIN_HALO_UM = 10.0
+
+
+# A level's settings, after those of any settings file that it sources first.
+def read_flow(path):
+    flow = {}
+    for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"^source (\S+\.tcl)", line)
+        if sourced:
+            flow.update(read_flow(sourced.group(1)))
+        setting = re.match(r"^set (\w+) +(\S+)", line)
+        if setting:
+            flow[setting.group(1)] = setting.group(2)
+    return flow
 
 
 def read_settings(path):
@@ -139,8 +157,7 @@ def main():
             failures.append(message)
 
     # FLOW SETTINGS
-    flow_text = Path(arguments.settings).read_text()
-    flow = dict(re.findall(r"^set (\w+) +(\S+)", flow_text, re.M))
+    flow = read_flow(arguments.settings)
     check(abs(float(flow.get("utilization", "nan")) - target["utilization"]) < 1e-6,
           f"utilization setting {flow.get('utilization')} equals the target {target['utilization']}")
     check(flow.get("max_routing_layer") == target["max_routing_layer"],
@@ -173,7 +190,7 @@ def main():
         check(names and not wrong, f"pins {pattern} ({len(names)}) on the {side} edge" + (f", not: {' '.join(wrong[:5])}" if wrong else ""))
 
     memory_boxes = [macro for macro in floorplan["macros"] if macro["master"] == target["macro_master"]]
-    if arguments.level == "pcr_slice":
+    if arguments.level.startswith("pcr_slice"):
         orientations = [macro["orient"] for macro in sorted(memory_boxes, key=lambda macro: macro["box"][1])]
         facing = all({orientations[index], orientations[index + 1]} == {"MX", "R0"} for index in range(0, len(orientations) - 1, 2))
         check(facing, f"banks in facing pairs, bottom to top {' '.join(orientations)}")
@@ -185,8 +202,19 @@ def main():
         slices = sorted((macro for macro in floorplan["macros"] if macro["master"] == "pcr_slice"), key=lambda macro: macro["box"][0])
         check(len(slices) == target["slice_count"], f"{len(slices)} slices placed")
         core_top = float(floorplan["core_um"][3])
-        check(all(abs(macro["box"][3] - core_top) < 1.0 for macro in slices), "slices stand in a row along the north edge")
-        channels = [slices[index + 1]["box"][0] - slices[index]["box"][2] for index in range(len(slices) - 1)]
+        core_bottom = float(floorplan["core_um"][1])
+        if target.get("slice_rows", 1) == 1:
+            rows = [slices]
+            check(all(abs(macro["box"][3] - core_top) < 1.0 for macro in slices), "slices stand in a row along the north edge")
+        else:
+            north = [macro for macro in slices if abs(macro["box"][3] - core_top) < 1.0]
+            south = [macro for macro in slices if abs(macro["box"][1] - core_bottom) < 1.0]
+            rows = [north, south]
+            check(len(north) == len(south) == len(slices) // 2,
+                  f"slices in two rows, {len(north)} along the north edge and {len(south)} along the south edge")
+            check(all(macro["orient"] == "R0" for macro in north) and all(macro["orient"] == "MX" for macro in south),
+                  "north row faces south (R0), south row is mirrored to face north (MX)")
+        channels = [row[index + 1]["box"][0] - row[index]["box"][2] for row in rows for index in range(len(row) - 1)]
         check(all(0 < channel <= target["max_channel_um"] + 0.01 for channel in channels),
               f"channels between slices {' '.join(f'{channel:.1f}' for channel in channels)} um <= {target['max_channel_um']}")
         clock = pins.get("core_clk")

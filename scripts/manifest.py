@@ -5,7 +5,7 @@ import os
 import subprocess
 import sys
 
-LEVELS = ["pcr_slice", "pcr_top"]
+LEVELS = ["pcr_slice", "pcr_top", "pcr_slice_square", "pcr_top_square"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift"]
 
@@ -19,7 +19,8 @@ def hand_off_files(build):
         files += [(level, f"lib {corner}", f"{views}/{level}_{corner}.lib") for corner in CORNERS]
         files.append((level, "netlist", f"{views}/{level}.v"))
         files += [(level, f"spef {corner}", f"{views}/{level}_{corner}.spef") for corner in CORNERS]
-        files += [(level, f"sdc {mode}", f"constraints/{level}.{mode}.sdc") for mode in MODES]
+        design = level.removesuffix("_square")
+        files += [(level, f"sdc {mode}", f"constraints/{design}.{mode}.sdc") for mode in MODES]
         files.append((level, "sdc views", f"{views}/{level}.sdc"))
 
     return files
