@@ -479,3 +479,89 @@ shift, hold at fast, the skew shares and the crossings' bounds.
        time at both
      - Document only. The bench's ``header_interval_cycles`` at 7.5 ns is
        8.00 (run r13)
+
+Near-square derivative plan
+---------------------------
+
+The review took the requirements, the specification and the derivative's
+floorplan plan, and worked the plan through concrete cases: the slice and top
+outlines from the synthesized areas, the free height that the slice's
+floorplan script leaves between the bank pairs at the new aspect, the place
+of release 1.3.1's compare cells in its routed slice, the spine's rows against
+the placed cells, the fence areas of the tap receivers, the power grid
+script's channel straps with slices in two rows, the trunk script's lanes, the
+channel width after snapping, the pin positions of ``busy`` and the pin room
+on every edge. It read release 1.3.1's build and the flow scripts and ran no
+flow, sign-off or simulation. Cases that showed no fault: the outlines and die
+goals, branch latencies and skew with each lane at its own slice, pin room,
+the mirrored copies' pins and bank orientations, the spine runs, the
+statistics loop and read, the record port, scan hops, power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SQ-1 The four-bank compare loses its band
+     - In release 1.3.1's routed slice 606 of the 1,055 compare cells sit in
+       the band between the bank pairs. At the plan's aspect of 0.80 the
+       floorplan script splits 92 um of free height into a 53 um south band
+       and a 34 um middle band, less than the two 20 um halos, so the
+       compare moves east of the banks and its longest input grows to at
+       least 1,080 um against 871 um
+     - serious
+     - The derivative's slice gives all its free height to the middle band
+       (``south_share`` 0), since its pins run only along the logic column
+     - The slice's sign-off setup at slow and the compare's inputs in the
+       routed slice (run r18)
+   * - SQ-2 The spine is fuller than 52% shows, and the receiver fences do
+       not fit
+     - The 52% counts the west strip and the channel, which hold almost no
+       cells, and rows stop 20 um from both slice rows. On the spine's free
+       rows the placed cells come to 64% against release 1.3.1's 56%. Each
+       receiver fence in the plan's 620 um west part would be 72 to 81% full
+     - serious
+     - The spine is sized for the placed cells at release 1.3.1's spine
+       density as well as for the utilization target: 688 um, die 9.10 mm2.
+       The fences were built at 0.65 and overflowed global routing east of
+       them (526%), so the receivers are left free and the west strip is
+       closed to the global placer
+     - Global routing without overflow and the tap insertion in the trunk
+       report (run r18)
+   * - SQ-3 The grid script takes two slices of one column for a channel
+     - Sorted by their west edge, the four slices give two pairs with equal
+       edges, and the channel straps land in mid-column at about 822 and
+       2,298 um, stubs across the spine
+     - minor
+     - Each column counts once. The first chip's top is unchanged by it (its
+       GDS is equal to release 1.3.1's)
+     - One strap pair in the channel in the derivative's DEF, and sign-off's
+       DRC and IR drop (run r18)
+   * - SQ-4 Every slice lane runs under the north row
+     - The trunk script took the lane from the first slice, so the south
+       row's branches would end 616 um from their clock pins and set the
+       target near 4.47 ns
+     - minor
+     - A lane runs 12 um outside its own slice's pin edge, below an R0 slice
+       and above a mirrored one
+     - Branch lengths in the tree log and insertion in the trunk report
+       (run r18)
+   * - SQ-5 The plan's channel is 40.32 um
+     - 40.32 um breaks the 40 um rule. The script snaps the channel down to
+       39.84 um, as in release 1.3.1
+     - minor
+     - The plan gives 39.84 um
+     - The floorplan check of the derivative top (channels 39.8 um)
+   * - SQ-6 ``busy`` can stand 0.6 mm farther than counted
+     - Left to the pin placer, ``busy`` landed at 66% of the pin edge in
+       release 1.3.1. On ``u_slice_1`` the path to its enable register
+       would then be 4.5 to 4.7 mm, not 4.1 mm
+     - minor
+     - ``busy``, ``req_credit`` and ``core_rst_n`` stand beside the clock pin
+       at the west end of the slice's pin stretch
+     - Pin positions in the slice's DEF and top sign-off setup at slow
+       (run r18)
