@@ -38,7 +38,9 @@ cannot use.
 So the derivative's slice keeps the banks' arrangement and pin side but takes a
 wider, lower outline. ``pcr_slice_square`` is the same floorplan script with
 the core's height over width at 0.80 in place of 1.375, at the same 53%
-starting utilization.
+starting utilization. Its pins run only along the logic column, so all its
+free height goes between the two bank pairs, where the four-bank compare sits
+beside both read bands.
 
 
 Outline and arrangement
@@ -63,13 +65,13 @@ floorplan).
      - 53%, 1.618 mm2
    * - Top die
      - 4,524.96 x 1,973.16 um (2.29:1)
-     - 3,027.0 x 2,948.4 um (1.03:1), 8.92 mm2
+     - 3,024.48 x 3,008.88 um (1.01:1), 9.10 mm2
    * - Top core less the slices
      - 52%, 2.21 mm2
-     - 52%, 2.21 mm2
+     - 47.7%, 2.44 mm2
    * - Spine
      - 450 um high along the south edge
-     - 628 um high between the rows
+     - 688 um high between the rows
 
 The top, west to east and south to north:
 
@@ -80,7 +82,7 @@ The top, west to east and south to north:
   partitions.
 - South row: ``u_slice_2`` (west) and ``u_slice_3`` (east), orientation MX, so
   their pins face north onto the spine.
-- Spine, 628 um high across the die. Its west part holds the tap receivers,
+- Spine, 688 um high across the die. Its west part holds the tap receivers,
   signature units, dispatcher, ``pcr_apb`` and ``pcr_regs``. The three
   statistics SRAMs stand side by side across its middle height in the east
   part, orientation MX (pins north), with 40 um between them and a 160 um
@@ -88,8 +90,19 @@ The top, west to east and south to north:
   north of the SRAMs and at the east end.
 - North row: ``u_slice_0`` (west) and ``u_slice_1`` (east), orientation R0,
   pins facing south onto the spine.
-- One plain channel of 40.32 um between the west and east columns of slices,
+- One plain channel of 39.84 um between the west and east columns of slices,
   in both rows. No cells are placed in it.
+
+The spine is sized for two needs, and the larger sets it. At the target
+utilization, counted over everything outside the slices as in the first chip,
+it would be 622 um. But the west strip and the channel hold almost no cells,
+and rows stop 20 um short of both slice rows, so at 622 um the placed cells
+would fill 64% of the spine's free rows against release 1.3.1's 56%. The spine
+is therefore as high as the placed cells need at release 1.3.1's spine density
+(688 um), which leaves the top at 47.7% starting utilization and the die at
+9.10 mm2 against the goal of 9.2 mm2. The strip's rows outside its south 250 um
+are closed to the global placer, which otherwise spilled receiver flops into
+them.
 
 The mirrored copies keep their track directions and their supply straps'
 directions, since MX only flips the north-south order. Their pins keep their
@@ -148,13 +161,16 @@ along the west edge, in two facing pairs (lower bank MX, upper bank R0), each
 pair around a band that holds the address registers and the read data
 registers within 50 um of the pins. The wider core leaves a logic column of
 about 632 um east of the banks (279 um in release 1.3.1), and the lower core
-leaves 92 um of free height below and between the pairs (447 um).
+leaves 92 um of free height, all of it between the pairs (release 1.3.1: 447 um,
+268 um of it below the lower pair).
 
 The slice's pins stay on its south edge, but only along the logic column (from
 the banks' halo to the east edge), so that the boundary registers sit in that
 column and the pins of each copy face the spine where its logic is. The core
 clock pin stands at the west end of that stretch, which is the end nearer the
-core clock pin of the top.
+core clock pin of the top, and ``busy``, ``req_credit`` and ``core_rst_n``
+stand beside it, since their paths run to the enable registers and from the
+reset synchronizer at the top's southwest corner.
 
 Wire lengths of release 1.3.1's routed slice, and the derivative's estimate:
 
@@ -212,7 +228,7 @@ Pins
      - every slice port
      - 138
 
-The west edge at the spine is 628 um long, twice the 300 um that holds the
+The west edge at the spine is 688 um long, twice the 300 um that holds the
 same 272 pins in release 1.3.1. The strip's 80 um of free head (the rest is
 the slices' halo) holds 89 pins at two tracks on Metal2 and Metal4 (166 slots),
 and its 1,153 um run down to the spine has about 140 vertical tracks on
@@ -221,12 +237,15 @@ each way at 20 ns, so the run needs no care beyond its buffers.
 
 Tap front ends. In release 1.3.1 nothing held the tap receivers near their
 pins, so the placer put tap A's front end about 1.3 mm from its clock pin, and
-tap A's insertion reached 2.637 ns against 2.7 ns. In the derivative each tap
-receiver is held by an inclusive placement region in the spine's west part, on
-its own half of the spine's height, beside its pins: tap A in the upper half,
-tap B in the lower half, both west of the SRAM row. The signature units and
-the rest of the front end are left free. Tap insertion should then be about
-tap B's release 1.3.1 figure (1.884 ns) for both taps (estimate).
+tap A's insertion reached 2.637 ns against 2.7 ns. The plan was to fence each
+tap receiver in the spine's west part, on its own half of the spine's height
+beside its pins (tap A in the upper half, tap B in the lower half). Fenced at
+0.65 density, the receivers' read multiplexers overflowed global routing east
+of the fences (526% at 850, 1,397 um), so the fences are left out
+(``tap_receivers`` empty) and only the pins are held: tap A's pins on the
+upper half of the spine's west edge, tap B's on the lower half. The spine's
+west part is short (about 700 um before the SRAM row), and the strip is
+closed to the placer, which keeps the receivers near their pins.
 
 
 Core clock trunk
