@@ -405,3 +405,25 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0
      - 4525.0 x 1973.2
      - 42,719
+   * - :doc:`r18_square_derivative`
+     - 58138f3
+     - pcr_slice_square
+     - routed, whole sign-off (rebuilt and record open)
+     - +0.093
+     - 0
+     - +0.130
+     - 0
+     - 0 (without extra rules)
+     - 1435.2 x 1152.9
+     - see record
+   * - :doc:`r18_square_derivative`
+     - 58138f3
+     - pcr_top_square
+     - routed, flow's final report
+     - +0.045
+     - 0
+     - +0.079 (flow)
+     - 3 tracks at global route
+     - not run
+     - 3024.5 x 3008.9
+     - see record

@@ -1,0 +1,75 @@
+r18: first layouts of the near-square derivative
+================================================
+
+The derivative's levels were built by make from the plan in
+``doc/square.rst``: ``pcr_slice_square`` at a core height over width of 0.80
+with its free height between the bank pairs and its pins along the logic
+column, and ``pcr_top_square`` with the slices in two facing rows around a
+688 um spine. Each build ran from synthesis to GDS and views on 8 threads.
+
+What failed on the way
+----------------------
+
+- The first top floorplan fenced each tap receiver beside its pins, but the
+  fences were made before the scan swap, which makes the flops anew, and held
+  only the 19 clock gates of each receiver. The placer then spread the
+  receivers, and put 1,909 of tap B's 2,090 sinks outside the spine's west
+  part, some in the west strip 800 um south of their pins. Tap B reached
+  2.682 ns against 2.7 ns.
+- With the fences made after the swap (2,119 cells each, 0.65 density),
+  global routing stopped with overflow east of the fences: 6% of the die over
+  capacity, 526% at (849.6, 1,396.8) um, where the receivers' read
+  multiplexers meet the rest of the front end in front of the SRAM row.
+- The fences were dropped, and soft placement blockages now close the west
+  strip to the global placer outside its south 250 um, where the trunk root,
+  the regional gates and their enable logic stand. Global routing then ended
+  with 3 tracks of overflow on 3 gcell edges, and detailed routing finished.
+
+Results at commit 58138f3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 (r17)
+     - Derivative (r18)
+   * - Top die
+     - 4,524.96 x 1,973.16 um, 8.93 mm2
+     - 3,024.48 x 3,008.88 um, 9.10 mm2
+   * - Slice die
+     - 1,097.76 x 1,508.22 um
+     - 1,435.20 x 1,152.90 um
+   * - Top starting utilization
+     - 51.9%
+     - 47.68%
+   * - Core insertion and skew, slow
+     - 4.604 ns, 0.660 ns
+     - 4.057 ns, 0.617 ns
+   * - Tap A, tap B insertion, slow
+     - 2.637 ns, 1.884 ns
+     - 1.617 ns, 2.061 ns
+   * - Slice setup and hold, sign-off
+     - +0.018 ns, +0.124 ns
+     - +0.093 ns, +0.130 ns
+   * - Slice power, sign-off
+     - 5.661 mW
+     - 5.481 mW
+   * - Top setup and hold, flow's final report
+     - +0.064 ns, +0.046 ns (sign-off)
+     - +0.045 ns, +0.079 ns (flow)
+
+The clock figures are ``make check-clocks SLICE_LEVEL=pcr_slice_square
+TOP_LEVEL=pcr_top_square`` on the routed databases, and the utilization
+``make check-utilization`` with the same levels. The slice's figures are its
+whole sign-off run: every check passed except ``rebuilt`` (the committed views
+were copied in while it ran) and ``record`` (no row yet), so it ran again with
+``--record``. Trunk branches, from the tree log: front end 2,799 um, slices
+2,686, 4,154, 2,007 and 3,475 um, statistics 3,889 um.
+
+The first chip's levels were rebuilt by the changed scripts and gave release
+1.3.1's GDS byte for byte (slice 7b172560..., top 23eca055...).
+
+Not run here: the release run from a fresh clone over all four levels, the
+derivative's scan, power, flat timing, abstract and edge-metal checks in a
+whole run, and the full DRC deck on the derivative top.
