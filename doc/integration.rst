@@ -704,6 +704,76 @@ command's ``rebuilt`` check requires the two to agree.
      - path, size and SHA-256 of every hand-off file of both levels in
        ``build/release/manifest.txt``, failing when one is missing
 
+Second chip: the near-square block
+----------------------------------
+
+The second chip takes ``pcr_top_square``, the same function, ports, registers,
+clocks, modes and 7.5 ns grade as ``pcr_top`` in a near-square outline. It is
+built by ``make views-top-square`` (views in ``build/pcr_top_square/views``,
+LEF and Liberty committed in ``views/``) and signed off by
+``signoff/pcr_top_square.toml``. Figures are those of run r18 (commit 58138f3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``pcr_top`` (first chip)
+     - ``pcr_top_square`` (second chip)
+   * - Outline
+     - 4,524.96 x 1,973.16 um
+     - 3,024.48 x 3,008.88 um (1.01:1, 9.10 mm2)
+   * - Slice cell and outline
+     - ``pcr_slice``, 1,097.76 x 1,508.22 um
+     - ``pcr_slice`` laid out as level ``pcr_slice_square``, 1,435.20 x
+       1,152.90 um
+   * - Slice placement (lower left, orientation)
+     - four in a row along the north edge, R0
+     - ``u_slice_0`` (107.04, 1,848.42) and ``u_slice_1`` (1,582.08,
+       1,848.42) in R0; ``u_slice_2`` (107.04, 7.56) and ``u_slice_3``
+       (1,582.08, 7.56) mirrored (MX, DEF ``FS``)
+   * - Statistics SRAMs
+     - south edge of the spine, east half
+     - across the middle of the spine, east part, MX
+   * - Core clock pin
+     - west edge at y = 17.64 um
+     - west edge at y = 17.64 um
+   * - Supplies
+     - ``VDD`` and ``VSS`` on horizontal TopMetal2 straps across the block
+     - the same, 2.2 um straps at a 75.6 um pitch
+
+Pins by edge of ``pcr_top_square`` (from its routed DEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Edge
+     - Span (um)
+     - Pins
+   * - west
+     - y 17.6 to 207.5
+     - ``core_clk`` (17.64), ``core_rst_n``, ``scan_en``, ``scan_mode``
+   * - west
+     - y 227 to 1,140
+     - ``scan_in[9:0]``, ``scan_out[9:0]`` (slice and core chains)
+   * - west
+     - y 1,170 to 1,838
+     - ``tap_b_*`` and chain 11 on the lower half of the spine
+       (``tap_b_clk`` at 1,336.44), ``tap_a_*`` and chain 10 on the upper
+       half (``tap_a_clk`` at 1,597.68)
+   * - north
+     - x 9.6 to 104.6
+     - every APB port and chain 12 (``pclk`` at 69.12)
+   * - east
+     - y 1,596.0 to 1,754.8
+     - ``rec_tvalid``, ``rec_tdata[63:0]``
+
+What differs from release 1.3.1 for integration: the outline, pin positions,
+slice orientations and the timing views (``views/pcr_top_square_*.lib``).
+The port budgets, clocks and the register map are unchanged. Release 1.4 is
+not signed off yet; see the README for what is open.
+
 Earlier releases
 ----------------
 
