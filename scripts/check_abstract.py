@@ -84,6 +84,12 @@ def netlist_ports(path, module):
     return ports
 
 
+def units(def_file):
+    with open(def_file) as source:
+        match = re.search(r"UNITS DISTANCE MICRONS (\d+)", source.read())
+    return int(match.group(1)) if match else 1000
+
+
 def placements(path, macro):
     found = []
     with open(path) as source:
@@ -176,14 +182,20 @@ def main():
             print(f"  supply {name:<4} also on {', '.join(others)}")
 
     # PLACEMENT IN THE TOP
-    # The pin edge must face the spine: every copy unflipped (N), with room below it.
+    # The pin edge must face the spine: a copy unflipped (N) with room below it, or mirrored (FS, pins north)
+    # with room above it.
     copies = placements(args.top_def, args.macro)
+    with open(args.top_def) as source:
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", source.read())
+    die_top = int(die.group(4)) if die else 0
+    height_units = round(height * units(args.top_def))
     print(f"  placed in {args.top_def}: {len(copies)} copies")
     if not copies:
         failures.append(f"no copy of {args.macro} in {args.top_def}")
     for name, x, y, orientation in copies:
         print(f"    {name} at ({x}, {y}) {orientation}")
-        if args.pin_edge == "south" and (orientation != "N" or y <= 0):
+        facing = (orientation == "N" and y > 0) or (orientation == "FS" and y + height_units < die_top)
+        if args.pin_edge == "south" and not facing:
             failures.append(f"{name} placed {orientation} at y {y}, its {args.pin_edge} edge does not face the spine")
 
     # WARNINGS OF THE TOP
