@@ -70,6 +70,37 @@ were copied in while it ran) and ``record`` (no row yet), so it ran again with
 The first chip's levels were rebuilt by the changed scripts and gave release
 1.3.1's GDS byte for byte (slice 7b172560..., top 23eca055...).
 
+Own checks on the derivative (``SLICE_LEVEL=pcr_slice_square
+TOP_LEVEL=pcr_top_square``), on the routed netlists and databases of 58138f3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - ``check-clocks``
+     - PASS: core 4.057 ns, skew 0.617 ns over every core sink; tap A 1.617
+       ns, tap B 2.061 ns
+   * - ``check-utilization``
+     - PASS: slice 52.95%, top 47.68%
+   * - ``check-power``
+     - PASS: full load 55.398 mW at 7.5 ns (bound 58.3 mW, release 1.3.1
+       55.401 mW), idle over full 5.6%
+   * - ``trunk-report``
+     - written (``runs/r18_trunk_report_square.txt``): register target
+       3.708 ns, statistics SRAM clock pins within 0.087 ns of it at slow
+   * - ``check-scan``
+     - PASS: slice 2 chains of 3,215 flops, top 13 chains of 20,858 flops
+   * - ``check-abstract``
+     - PASS, after the check learnt that a mirrored copy (FS) with room
+       above it faces the spine; before that it failed on ``u_slice_2`` and
+       ``u_slice_3``
+   * - ``check-edge-metal``
+     - FAIL: 6 Metal4 shapes of 0.140 um2 (minimum 0.144 um2) on the slice's
+       west edge, at x 2.9 to 6.8 um beside banks 0 to 2, where the banks
+       stand flush with the core. The cause was not found in this run; the
+       first chip's slice passes with the same settings.
+
 Not run here: the release run from a fresh clone over all four levels, the
 derivative's scan, power, flat timing, abstract and edge-metal checks in a
 whole run, and the full DRC deck on the derivative top.
