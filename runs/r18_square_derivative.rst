@@ -98,8 +98,14 @@ TOP_LEVEL=pcr_top_square``), on the routed netlists and databases of 58138f3:
    * - ``check-edge-metal``
      - FAIL: 6 Metal4 shapes of 0.140 um2 (minimum 0.144 um2) on the slice's
        west edge, at x 2.9 to 6.8 um beside banks 0 to 2, where the banks
-       stand flush with the core. The cause was not found in this run; the
-       first chip's slice passes with the same settings.
+       stand flush with the core. They are the router's minimum-area patches
+       (0.2 x 0.7 um, ``RECT ( -100 45 100 745 )`` in the DEF) at Via4
+       landings of the scheduler's write-data nets (such as ``_04069_``),
+       which run round the banks' west ends: the router sized each patch with
+       the via pad counted against its raised 0.18 um2 target, which leaves
+       the patch alone at 0.140 um2. The first chip's slice passes with the
+       same settings. A larger Metal4 target for this slice is the next fix;
+       it was not run.
 
 Not run here: the release run from a fresh clone over all four levels, the
 derivative's scan, power, flat timing, abstract and edge-metal checks in a
