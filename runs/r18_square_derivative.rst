@@ -104,9 +104,30 @@ TOP_LEVEL=pcr_top_square``), on the routed netlists and databases of 58138f3:
        which run round the banks' west ends: the router sized each patch with
        the via pad counted against its raised 0.18 um2 target, which leaves
        the patch alone at 0.140 um2. The first chip's slice passes with the
-       same settings. A larger Metal4 target for this slice is the next fix;
-       it was not run.
+       same settings.
 
 Not run here: the release run from a fresh clone over all four levels, the
 derivative's scan, power, flat timing, abstract and edge-metal checks in a
 whole run, and the full DRC deck on the derivative top.
+
+Edge metal fixed
+----------------
+
+The derivative slice now aims at 0.22 um2 on Metal4 while it routes (commit
+after 6500d98, ``flow/pcr_slice_square.tcl``), and the first chip's settings
+are unchanged. A trial build in a folder of its own gave the same GDS as the
+rebuilt slice, and ``check-edge-metal`` passes on it (193 Metal4 shapes
+outside the rows, none below 0.144 um2), with flow setup +0.101 ns and hold
++0.128 ns. The top was rebuilt on the new slice views (flow setup +0.157 ns,
+hold +0.069 ns), and on the rebuilt pair:
+
+- ``check-clocks``: core insertion 4.194 ns with 0.676 ns of skew over every
+  core sink (limits 5.1 and 0.7 ns), tap A 1.612 ns, tap B 2.320 ns;
+- ``check-utilization``: 52.95% and 47.62%; ``check-edge-metal`` and
+  ``check-abstract`` pass.
+
+The first whole sign-off of ``pcr_top_square`` (on the layout before the fix)
+passed every check up to LVS, which failed with "nothing shows that this
+macro is clean" for the slice inside, since the derivative slice had no
+sign-off record yet; that run was stopped, and the record runs of both levels
+were started on the rebuilt pair, slice first.
