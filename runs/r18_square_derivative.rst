@@ -123,8 +123,12 @@ hold +0.069 ns), and on the rebuilt pair:
 
 - ``check-clocks``: core insertion 4.194 ns with 0.676 ns of skew over every
   core sink (limits 5.1 and 0.7 ns), tap A 1.612 ns, tap B 2.320 ns;
-- ``check-utilization``: 52.95% and 47.62%; ``check-edge-metal`` and
-  ``check-abstract`` pass.
+- ``check-utilization``: 52.95% and 47.62%; ``check-edge-metal``,
+  ``check-abstract`` and ``check-scan`` pass;
+- ``check-power``: 55.593 mW at full load at 7.5 ns (bound 58.3 mW), idle
+  5.7%;
+- ``trunk-report`` (``runs/r18_trunk_report_square.txt``, now of the rebuilt
+  top).
 
 The first whole sign-off of ``pcr_top_square`` (on the layout before the fix)
 passed every check up to LVS, which failed with "nothing shows that this
