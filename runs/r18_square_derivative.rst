@@ -128,7 +128,10 @@ hold +0.069 ns), and on the rebuilt pair:
 - ``check-power``: 55.593 mW at full load at 7.5 ns (bound 58.3 mW), idle
   5.7%;
 - ``trunk-report`` (``runs/r18_trunk_report_square.txt``, now of the rebuilt
-  top).
+  top);
+- ``check-rtl-equivalence``: the slice's synthesized RTL equals release
+  1.3.1's RTL (commit 512657b), so both tops are built from release 1.3.1's
+  RTL.
 
 The first whole sign-off of ``pcr_top_square`` (on the layout before the fix)
 passed every check up to LVS, which failed with "nothing shows that this
