@@ -138,3 +138,16 @@ passed every check up to LVS, which failed with "nothing shows that this
 macro is clean" for the slice inside, since the derivative slice had no
 sign-off record yet; that run was stopped, and the record runs of both levels
 were started on the rebuilt pair, slice first.
+
+Record runs
+-----------
+
+``signoff run signoff/pcr_slice_square.toml -j 14 --record`` on the rebuilt
+slice ended::
+
+   PASS  drc          3 of 3 items passed, 1174 s
+   SIGNOFF PASS pcr_slice_square: 30 passed; not applicable: frozen, levels, faults, record
+
+with setup +0.093 ns, hold +0.110 ns, 5.485 mW (goal 5.9 mW) and
+1,075,130 um of wire (release 1.3.1's slice: 1,080,800 um), recorded in
+``runs/signoff.csv``. The record run of ``pcr_top_square`` followed it.

@@ -17,6 +17,24 @@ pcr_slice,setup_slack_ns,0.017783
 pcr_slice,synth_cells,7460
 pcr_slice,timed_endpoints,14379
 pcr_slice,wire_length_um,1.26437e+06
+pcr_slice_square,bench_header_interval_cycles,8
+pcr_slice_square,bench_idle_end_ns,172300
+pcr_slice_square,bench_idle_start_ns,118540
+pcr_slice_square,bench_load_end_ns,47478
+pcr_slice_square,bench_load_start_ns,17243
+pcr_slice_square,bench_record_latency_cycles,10
+pcr_slice_square,cell_area_um2,317077
+pcr_slice_square,core_area_um2,1.61656e+06
+pcr_slice_square,die_area_um2,1.65464e+06
+pcr_slice_square,excepted_endpoints,0
+pcr_slice_square,exceptions,3
+pcr_slice_square,hold_slack_ns,0.109967
+pcr_slice_square,period_ns,7.5
+pcr_slice_square,power_mw,5.4847
+pcr_slice_square,setup_slack_ns,0.093376
+pcr_slice_square,synth_cells,7460
+pcr_slice_square,timed_endpoints,14379
+pcr_slice_square,wire_length_um,1.07513e+06
 pcr_top,bench_header_interval_cycles,8
 pcr_top,bench_idle_end_ns,172300
 pcr_top,bench_idle_start_ns,118540
