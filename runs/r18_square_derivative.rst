@@ -151,3 +151,18 @@ slice ended::
 with setup +0.093 ns, hold +0.110 ns, 5.485 mW (goal 5.9 mW) and
 1,075,130 um of wire (release 1.3.1's slice: 1,080,800 um), recorded in
 ``runs/signoff.csv``. The record run of ``pcr_top_square`` followed it.
+
+``signoff run signoff/pcr_top_square.toml -j 14 --record`` ended::
+
+   FAIL  electrical   15 of 19 items passed, 230 s
+           fail slew/func/slow_1p08V_125C: 9 pins over; worst slice_antenna_273/A 3.795 ns (at most 2.507), u_slice_1/scan_mode 3.795 ns (at most 2.507)
+   PASS  slack        42 of 42 items passed, 243 s
+   SIGNOFF FAIL pcr_top_square (not signed off): 30 passed; failed: electrical; not applicable: frozen, faults, record
+
+Every other check passed, LVS and DRC included, with setup +0.138 ns, hold
++0.039 ns and 72.846 mW (goal 76.0 mW). The miss is the slew of the
+``scan_mode`` net, which reaches all four slices (an input that the slice
+does not read) through the die with its antenna diodes and no buffer: 9 pins
+at 3.795 ns at slow against 2.507 ns. The first chip's top has the same net
+over a shorter run. The fix, a buffer for each slice on that net placed at
+its pin edge, was not built in this session.
