@@ -224,6 +224,12 @@ step port_buffers
 # why the gate column's scan enable is buffered by hand. Sign-off's slow corner takes the max RC, about 11% over
 # the nominal rules that the flow extracts with, hence the margins.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Where the level asks for it, the wires are estimated again once the case is lifted. Without that the derivative
+# top's repair saw 0.058 ns at the four slices' scan_mode pins, where one inverter drove 5.5 mm of wire and
+# sign-off read 3.8 ns against 2.507 ns (run r18).
+if {$case_tree_repair} {
+  estimate_parasitics -placement
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 step repair_design
@@ -253,6 +259,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers kept: $port_buffers"
+
+# SCAN MODE AND SCAN ENABLE TREES
+# Under the case analysis the timing repairs see these trees as constant, and could take out for area the
+# buffers that repair_design has just put in. Where the level asks for the repair of these trees, their
+# repeaters, from the port to the first cell that is neither a buffer nor an inverter, are kept from the later
+# repairs.
+if {$case_tree_repair} {
+  set case_tree_cells 0
+  set front [list [$block findNet scan_en] [$block findNet scan_mode]]
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr case_tree_cells
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  puts "scan mode and scan enable repeaters kept: $case_tree_cells"
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin
