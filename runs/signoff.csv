@@ -60,16 +60,16 @@ pcr_top_square,bench_idle_start_ns,118540
 pcr_top_square,bench_load_end_ns,47478
 pcr_top_square,bench_load_start_ns,17243
 pcr_top_square,bench_record_latency_cycles,10
-pcr_top_square,cell_area_um2,844667
+pcr_top_square,cell_area_um2,834254
 pcr_top_square,core_area_um2,9.01146e+06
 pcr_top_square,die_area_um2,9.1003e+06
 pcr_top_square,excepted_endpoints,1966
 pcr_top_square,exceptions,50
-pcr_top_square,hold_slack_ns,0.038594
+pcr_top_square,hold_slack_ns,0.047136
 pcr_top_square,max_delays_ns,18.899
 pcr_top_square,period_ns,7.5
-pcr_top_square,power_mw,72.846
-pcr_top_square,setup_slack_ns,0.13832
+pcr_top_square,power_mw,72.2513
+pcr_top_square,setup_slack_ns,0.144392
 pcr_top_square,synth_cells,26504
 pcr_top_square,timed_endpoints,35498
-pcr_top_square,wire_length_um,3.61769e+06
+pcr_top_square,wire_length_um,3.59257e+06
