@@ -28,6 +28,9 @@ $(PATH_DIR)/worst_paths.txt: $(PATH_PARTS)
 # belongs to, with the worst path of each class and where its time goes. SIGNOFF_PARASITICS may name the
 # parasitics folder of a sign-off run, whose own extraction is then read.
 SIGNOFF_PARASITICS ?=
+CLASSES_SLACK_MAX ?=
+export CLASSES_SLACK_MAX
+CLASSES_TITLE = $(if $(CLASSES_SLACK_MAX),Endpoints under $(CLASSES_SLACK_MAX) ns of slack,Failing endpoints)
 SIGNOFF_CORNER_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 CLASS_PARTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_DIR)/classes.$(mode).$(corner).txt))
 
@@ -46,7 +49,7 @@ $(PATH_DIR)/classes.%.txt: FORCE
 		$(call layout,flow/speed_classes.tcl,$(PATH_DIR)/classes.$*.log),$(PATH_DIR)/classes.$*.log)
 
 $(PATH_DIR)/endpoint_classes.txt: $(CLASS_PARTS)
-	{ echo "Failing endpoints of $(LEVEL) by class, written by make classes-$(LEVEL:pcr_%=%) (flow/speed_classes.tcl) at commit $$(git rev-parse --short HEAD)."; \
+	{ echo "$(CLASSES_TITLE) of $(LEVEL) by class, written by make classes-$(LEVEL:pcr_%=%) (flow/speed_classes.tcl) at commit $$(git rev-parse --short HEAD)."; \
 	echo "$(if $(SIGNOFF_PARASITICS),Timed on the parasitics that a sign-off run extracted,Timed on the flow's extraction with 12% more capacitance at the slow corner and 12% less at the fast one, as sign-off scales its own)."; \
 	cat $^; } > $@
 

@@ -94,10 +94,13 @@ proc path_account {path_end} {
 }
 
 # TABLE
-# One line per class: endpoints, worst and total negative slack, and the worst path with its account.
+# One line per class: endpoints, worst and total negative slack, and the worst path with its account. The
+# endpoints are the failing ones, or with CLASSES_SLACK_MAX those under that slack in ns, for a met design's
+# worst slack by class.
+set classes_slack_max [expr {[info exists ::env(CLASSES_SLACK_MAX)] && $::env(CLASSES_SLACK_MAX) ne "" ? $::env(CLASSES_SLACK_MAX) : 0.0}]
 proc write_classes {out title delay scene_args} {
   set ends [find_timing_paths -path_delay $delay {*}$scene_args -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0.0]
+    -slack_max $::classes_slack_max]
   puts $out "# $title"
   set classes {}
   foreach path_end $ends {
@@ -116,7 +119,7 @@ proc write_classes {out title delay scene_args} {
     dict set classes $class [list [expr {$count + 1}] [expr {$total + $slack}] $worst $worst_end]
   }
   if {![dict size $classes]} {
-    puts $out "no failing endpoint"
+    puts $out [expr {$::classes_slack_max == 0.0 ? "no failing endpoint" : "no endpoint under $::classes_slack_max ns"}]
     return
   }
   set order [lsort -real -index 1 [lmap {class value} $classes { list $class [lindex $value 2] }]]

@@ -7,7 +7,7 @@ set out_file $::env(CLASSES_FILE)
 read_libraries
 read_db $build/final/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1

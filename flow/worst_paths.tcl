@@ -8,7 +8,7 @@ set path_count 5
 read_libraries
 read_db $build/final/final.odb
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(PATHS_SDC_DIR)] ? $::env(PATHS_SDC_DIR) : "constraints"}]/$level.$mode.sdc
+read_sdc [expr {[info exists ::env(PATHS_SDC_DIR)] ? $::env(PATHS_SDC_DIR) : "constraints"}]/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The kit's rules hold one nominal model, which sign-off times with 12% more capacitance at the slow corner and
