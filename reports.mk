@@ -49,7 +49,7 @@ $(PATH_DIR)/classes.%.txt: FORCE
 		$(call layout,flow/speed_classes.tcl,$(PATH_DIR)/classes.$*.log),$(PATH_DIR)/classes.$*.log)
 
 $(PATH_DIR)/endpoint_classes.txt: $(CLASS_PARTS)
-	{ echo "$(CLASSES_TITLE) of $(LEVEL) by class, written by make classes-$(LEVEL:pcr_%=%) (flow/speed_classes.tcl) at commit $$(git rev-parse --short HEAD)."; \
+	{ echo "$(CLASSES_TITLE) of $(LEVEL) by class, written by make LEVEL=$(LEVEL) classes$(if $(CLASSES_SLACK_MAX), CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX)) (flow/speed_classes.tcl) at commit $$(git rev-parse --short HEAD)."; \
 	echo "$(if $(SIGNOFF_PARASITICS),Timed on the parasitics that a sign-off run extracted,Timed on the flow's extraction with 12% more capacitance at the slow corner and 12% less at the fast one, as sign-off scales its own)."; \
 	cat $^; } > $@
 
