@@ -65,9 +65,18 @@ to_ns = "load_end_ns"
 committed = "views/pcr_slice.lef"
 built = "build/pcr_slice/views/pcr_slice.lef"
 
+# One entry per corner: a wildcard after the level name would also take the derivative's views.
 [[rebuilt]]
-committed = "views/pcr_slice_*.lib"
-built = "build/pcr_slice/views/pcr_slice_*.lib"
+committed = "views/pcr_slice_slow.lib"
+built = "build/pcr_slice/views/pcr_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/pcr_slice_typ.lib"
+built = "build/pcr_slice/views/pcr_slice_typ.lib"
+
+[[rebuilt]]
+committed = "views/pcr_slice_fast.lib"
+built = "build/pcr_slice/views/pcr_slice_fast.lib"
 
 # POWER GOAL
 # The speed plan scales release 1.2's figure (5.074 mW at 8.333 ns) to 7.5 ns and adds its estimate of the

@@ -181,9 +181,18 @@ to_ns = "load_end_ns"
 committed = "views/$level.lef"
 built = "build/$level/views/$level.lef"
 
+# One entry per corner: a wildcard after the level name would also take the derivative's views.
 [[rebuilt]]
-committed = "views/${level}_*.lib"
-built = "build/$level/views/${level}_*.lib"
+committed = "views/${level}_slow.lib"
+built = "build/$level/views/${level}_slow.lib"
+
+[[rebuilt]]
+committed = "views/${level}_typ.lib"
+built = "build/$level/views/${level}_typ.lib"
+
+[[rebuilt]]
+committed = "views/${level}_fast.lib"
+built = "build/$level/views/${level}_fast.lib"
 
 # POWER GOAL
 # The speed plan scales release 1.2's figure (65.921 mW at 8.333 ns) to 7.5 ns and adds its estimate of the
