@@ -1,0 +1,226 @@
+r19: release 1.4
+================
+
+Run r19 closes the derivative's last sign-off miss, the slew of the
+``scan_mode`` net at ``pcr_top_square``, and makes the release run of all four
+levels from a fresh clone.
+
+The scan_mode slew at the derivative top
+----------------------------------------
+
+Run r18's record run of ``pcr_top_square`` failed ``electrical`` only: nine
+pins of the ``scan_mode`` tree at 3.795 ns of slew at slow against 2.507 ns.
+The routed database (``final.odb`` of 57cb8d3) showed the cause:
+
+- the net ``_00723_``, driven by one ``sg13g2_inv_2`` at (208, 1,293) um in the
+  west strip, ran 5,507 um to the four slices' ``scan_mode`` pins, three
+  multiplexer selects and four antenna diodes, with no buffer;
+- the database after the clock-tree stage held the same net, so the tree
+  stage's repair had left it, not the routing;
+- the tree stage lifts the case analysis on ``scan_en`` and ``scan_mode``
+  before its ``repair_design``, but the wire estimate made under the case
+  leaves those nets' wires out. Timed in that stage's session right after its
+  repair, the slice pins read 0.058 ns, the pin slew alone. On the same
+  database with the wires estimated again, the same pins read 2.11 to 2.29 ns
+  and ``_19175_/Y`` 0.61 pF against 0.60 pF, and a ``repair_design`` there put
+  21 buffers on 8 nets and brought the slice pins to 0.22 to 0.26 ns.
+
+A first attempt (keeping the repeaters of both trees from the later timing
+repairs, on the guess that setup repair had taken buffers out) left the net as
+it was: 2.29 ns at the placement estimate on the rebuilt tree stage, which
+showed that the repair had never buffered it.
+
+The fix (commit c75e92f): where the level sets ``case_tree_repair``, the tree
+stage estimates the wires again once the case is lifted, before its
+``repair_design``, and then keeps the repeaters of both trees, from the port to
+the first cell that is neither a buffer nor an inverter, from the later timing
+repairs. Only ``pcr_top_square`` sets it. Its tree stage then found 26 slew,
+225 fanout and 25 load violations (24, 22 and 24 before) and put 378 buffers
+on 278 nets (153 on 71), and kept 1,560 repeaters. The flow's final report
+gave setup +0.150 ns at slow and hold +0.071 ns at fast.
+
+The first chip's top keeps the setting off: rebuilt by the changed scripts,
+its GDS equals release 1.3.1's byte for byte (23eca055...). The first chip's
+top has the same estimate under the case, over a shorter net, and passed
+``electrical`` in run r17; it is listed as a weakness in the README.
+
+``signoff run signoff/pcr_top_square.toml -j 14 --record`` on the rebuilt top
+(25 min 15 s) ended::
+
+   PASS  electrical   19 of 19 items passed, 220 s
+   PASS  slack        42 of 42 items passed, 230 s
+   PASS  ir           2 of 2 items passed, 1065 s
+   SIGNOFF PASS pcr_top_square: 31 passed; not applicable: frozen, faults, record
+
+with setup +0.144 ns (a statistics SRAM read), hold +0.047 ns, 72.251 mW
+(goal 76.0 mW), IR drop 0.125% on VDD and 0.112% on VSS, and 3,592,570 um of
+wire. The worst slew is now 0.492 ns at an SRAM's ``A_REN`` against its
+0.595 ns. The figures are in ``runs/signoff.csv`` (commit 808a98b).
+
+Views and pictures
+------------------
+
+The derivative top's LEF and Liberty were written again and committed with
+the fix; the derivative slice's are unchanged. The routed picture by unit, the
+trunk picture and the routed picture of ``pcr_top_square`` were drawn again
+from the release layout (``make pictures-square`` and ``make
+LEVEL=pcr_top_square final``).
+
+The first release run
+---------------------
+
+The first release run, from a fresh clone of 808a98b with an empty build
+folder (``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release``), built all
+four levels; their GDS equalled the working tree's (``pcr_top_square``
+0394140c..., ``pcr_slice_square`` 773ce011..., and release 1.3.1's for the
+first chip). ``pcr_slice`` then ended SIGNOFF FAIL on ``rebuilt`` alone (30
+passed): its configuration named the committed Liberty views as
+``views/pcr_slice_*.lib``, which also took the three derivative slice views,
+and ``pcr_top``'s did the same. Each corner's view is now named on its own
+(commit 2ca9f5a), the ``rebuilt`` check passes on all four levels of the
+working tree, and the run was stopped during ``pcr_top`` and started again
+from a fresh clone of 2ca9f5a.
+
+Release run
+-----------
+
+RELEASE_RUN
+
+Slack by class
+--------------
+
+``make LEVEL=... classes CLASSES_SLACK_MAX=0.3`` lists every endpoint under
+0.3 ns of slack by class, timed on the flow's extraction scaled as sign-off
+scales it (``runs/r19_classes_*.txt``, on the release layouts). The worst of
+each class in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (functional mode)
+     - ``pcr_slice``
+     - ``pcr_slice_square``
+     - ``pcr_top``
+     - ``pcr_top_square``
+   * - Setup at slow: memory read (a bank's output into the compare's read
+       register in the slice, a statistics SRAM's output at the top)
+     - +0.015 ns
+     - +0.096 ns
+     - +0.106 ns
+     - +0.147 ns
+   * - Setup at slow: slice ports
+     - +0.048 ns
+     - +0.121 ns
+     - +0.291 ns
+     - none under 0.3 ns
+   * - Setup at slow: tap receiver to signature unit, tap A / tap B
+     - no such class
+     - no such class
+     - +0.118 / +0.213 ns
+     - +0.290 / +0.180 ns
+   * - Hold at fast: worst class
+     - slice ports +0.103 ns
+     - slice ports +0.124 ns
+     - statistics update +0.073 ns
+     - tap A receiver +0.075 ns
+   * - Hold at fast: slice ports at the top
+     - no such class
+     - no such class
+     - +0.192 ns
+     - +0.184 ns
+   * - Hold at fast: top ports (scan, APB, record)
+     - no such class
+     - no such class
+     - +0.109, +0.090, +0.084 ns
+     - +0.079, +0.092, +0.134 ns
+
+The derivative gains on every setup class that bound release 1.3.1: the
+slice's bank read and compare by 0.081 ns, its ports by 0.073 ns, and the
+top's statistics read by 0.041 ns. Tap A's crossing into its signature unit
+gained 0.172 ns, since the tap A front end now sits by its pins; tap B's lost
+0.033 ns. Hold at fast stays within 0.002 ns of release 1.3.1's worst class,
+and the derivative's top scan ports are 0.030 ns thinner.
+
+Full DRC deck on the derivative top
+-----------------------------------
+
+``signoff run signoff/pcr_top_square_full_deck.toml --only drc -j 6 --out
+DIR`` on the derivative top's GDS of the release layout (0394140c..., the
+same file that both release runs built) passed in 5,640 s, with no marker in
+any job::
+
+   PASS  drc          3 of 3 items passed, 5635 s
+           note: black boxes, not checked inside: pcr_slice (passed in build/signoff/pcr_slice_square/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It did not run alone, as run r17's did. To land within the session it was
+started beside CI (whose last 14 minutes it shared), the class reports and
+then the release run's sign-offs on 8 threads, so its jobs shared the
+machine's 15 cores for most of their time, and the times below are longer
+than the deck alone would take. Each job's time is the span of its memory
+samples (every 10 s), so within 10 s; the start is counted from the run's
+first sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Rules
+     - Start
+     - Time
+     - Peak memory
+     - Markers
+   * - extra0
+     - front end
+     - 571 s
+     - 4,946 s
+     - 3.70 GB
+     - 0
+   * - extra1
+     - LU.a
+     - 571 s
+     - 730 s
+     - 1.80 GB
+     - 0
+   * - extra2
+     - LU.d
+     - 571 s
+     - 1,013 s
+     - 2.05 GB
+     - 0
+   * - extra3
+     - LU.d1
+     - 2,120 s
+     - 1,230 s
+     - 2.24 GB
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 571 s
+     - 1,670 s
+     - 1.93 GB
+     - 0
+   * - extra5
+     - metal and via rules, M3.d among them
+     - 2,049 s
+     - 767 s
+     - 2.33 GB
+     - 0
+   * - wells, front, back (main deck, tiled)
+     -
+     - 744, 734, 734 s
+     - 4,441, 4,612, 4,612 s
+     - 1.26, 2.68, 2.08 GB
+     - 0
+
+The KLayout processes together held at most 11.5 GB. The main deck's three
+jobs ran 8 times as long as in run r17 (374 to 546 s there, alone), since
+each ran its tiles on two threads beside the other work; the extra rules'
+jobs took about as long as in run r17 or less (extra0 4,946 s against
+6,957 s).
+
+CI
+--
+
+CI_RUN
