@@ -711,7 +711,10 @@ The second chip takes ``pcr_top_square``, the same function, ports, registers,
 clocks, modes and 7.5 ns grade as ``pcr_top`` in a near-square outline. It is
 built by ``make views-top-square`` (views in ``build/pcr_top_square/views``,
 LEF and Liberty committed in ``views/``) and signed off by
-``signoff/pcr_top_square.toml``. Figures are those of run r18 (commit 58138f3).
+``signoff/pcr_top_square.toml``. Outline, placements and pins are read from
+the release layout of release 1.4 (run r19, commit 2ca9f5a): its DEF and its
+LEF. The pin table of run r18 was written from an earlier layout, and its tap
+and APB clock positions differed from these.
 
 .. list-table::
    :header-rows: 1
@@ -742,37 +745,199 @@ LEF and Liberty committed in ``views/``) and signed off by
      - ``VDD`` and ``VSS`` on horizontal TopMetal2 straps across the block
      - the same, 2.2 um straps at a 75.6 um pitch
 
-Pins by edge of ``pcr_top_square`` (from its routed DEF):
+Pins by edge of ``pcr_top_square``, positions along the edge from its west or
+south end. The table is printed by ``scripts/pin_table.py
+views/pcr_top_square.lef pcr_top`` from the release layout's LEF. Core clock
+at the southwest corner, taps on the west, APB on the north and delay records
+on the east, as on the first chip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 12 30 10 28 20
 
    * - Edge
-     - Span (um)
      - Pins
+     - Count
+     - Position (um)
+     - Layers
    * - west
-     - y 17.6 to 207.5
-     - ``core_clk`` (17.64), ``core_rst_n``, ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - 1
+     - 17.64
+     - Metal3
    * - west
-     - y 227 to 1,140
-     - ``scan_in[9:0]``, ``scan_out[9:0]`` (slice and core chains)
+     - ``scan_mode``
+     - 1
+     - 205.80
+     - Metal3
    * - west
-     - y 1,170 to 1,838
-     - ``tap_b_*`` and chain 11 on the lower half of the spine
-       (``tap_b_clk`` at 1,336.44), ``tap_a_*`` and chain 10 on the upper
-       half (``tap_a_clk`` at 1,597.68)
+     - ``scan_en``
+     - 1
+     - 206.64
+     - Metal3
+   * - west
+     - ``core_rst_n``
+     - 1
+     - 207.48
+     - Metal3
+   * - west
+     - ``scan_in[11:0]``
+     - 12
+     - 227.64 to 1,825.32
+     - Metal3
+   * - west
+     - ``scan_out[11:0]``
+     - 12
+     - 1,125.60 to 1,617.00
+     - Metal3
+   * - west
+     - ``tap_b_tuser[56:0]``
+     - 57
+     - 1,170.96 to 1,413.72
+     - Metal3
+   * - west
+     - ``tap_b_tdata[63:0]``
+     - 64
+     - 1,201.20 to 1,421.28
+     - Metal3
+   * - west
+     - ``tap_b_tkeep[7:0]``
+     - 8
+     - 1,235.64 to 1,324.68
+     - Metal3
+   * - west
+     - ``tap_b_tlast``
+     - 1
+     - 1,253.28
+     - Metal3
+   * - west
+     - ``tap_b_tvalid``
+     - 1
+     - 1,358.28
+     - Metal3
+   * - west
+     - ``tap_b_rst_n``
+     - 1
+     - 1,377.60
+     - Metal3
+   * - west
+     - ``tap_b_clk``
+     - 1
+     - 1,385.16
+     - Metal3
+   * - west
+     - ``tap_a_rst_n``
+     - 1
+     - 1,509.48
+     - Metal3
+   * - west
+     - ``tap_a_tdata[63:0]``
+     - 64
+     - 1,510.32 to 1,837.92
+     - Metal3
+   * - west
+     - ``tap_a_tkeep[7:0]``
+     - 8
+     - 1,516.20 to 1,827.00
+     - Metal3
+   * - west
+     - ``tap_a_tuser[56:0]``
+     - 57
+     - 1,518.72 to 1,812.72
+     - Metal3
+   * - west
+     - ``tap_a_tvalid``
+     - 1
+     - 1,527.12
+     - Metal3
+   * - west
+     - ``tap_a_clk``
+     - 1
+     - 1,528.80
+     - Metal3
+   * - west
+     - ``tap_a_tlast``
+     - 1
+     - 1,617.84
+     - Metal3
    * - north
-     - x 9.6 to 104.6
-     - every APB port and chain 12 (``pclk`` at 69.12)
+     - ``scan_in[12]``
+     - 1
+     - 9.60
+     - Metal2
+   * - north
+     - ``scan_out[12]``
+     - 1
+     - 31.68
+     - Metal2
+   * - north
+     - ``apb_paddr[15:0]``
+     - 16
+     - 32.64 to 78.72
+     - Metal2, Metal4
+   * - north
+     - ``apb_penable``
+     - 1
+     - 50.88
+     - Metal2
+   * - north
+     - ``presetn``
+     - 1
+     - 67.20
+     - Metal2
+   * - north
+     - ``apb_psel``
+     - 1
+     - 69.12
+     - Metal2
+   * - north
+     - ``apb_pslverr``
+     - 1
+     - 70.08
+     - Metal2
+   * - north
+     - ``apb_pwdata[31:0]``
+     - 32
+     - 70.08 to 90.24
+     - Metal2, Metal4
+   * - north
+     - ``apb_pready``
+     - 1
+     - 71.04
+     - Metal2
+   * - north
+     - ``apb_pwrite``
+     - 1
+     - 71.04
+     - Metal4
+   * - north
+     - ``pclk``
+     - 1
+     - 72.00
+     - Metal4
+   * - north
+     - ``apb_prdata[31:0]``
+     - 32
+     - 87.36 to 104.64
+     - Metal2, Metal4
    * - east
-     - y 1,596.0 to 1,754.8
-     - ``rec_tvalid``, ``rec_tdata[63:0]``
+     - ``rec_tdata[63:0]``
+     - 64
+     - 1,606.92 to 1,757.28
+     - Metal3
+   * - east
+     - ``rec_tvalid``
+     - 1
+     - 1,690.08
+     - Metal3
 
 What differs from release 1.3.1 for integration: the outline, pin positions,
 slice orientations and the timing views (``views/pcr_top_square_*.lib``).
-The port budgets, clocks and the register map are unchanged. Release 1.4 is
-not signed off yet; see the README for what is open.
+The port budgets, clocks and the register map are unchanged. Inside the
+block, the ``scan_mode`` and ``scan_en`` trees of the derivative top are
+buffered on wires estimated with their case analysis lifted (run r19), which
+does not change the ports. The README gives each level's sign-off verdict in
+release 1.4 and what is open.
 
 Earlier releases
 ----------------
