@@ -427,3 +427,69 @@ clock tree is built. Cells are placed instances (fill excluded).
      - not run
      - 3024.5 x 3008.9
      - see record
+   * - :doc:`r19_release_1_4`
+     - c75e92f
+     - pcr_top_square
+     - record run after the scan_mode tree repair, SIGNOFF PASS
+     - +0.144
+     - 0
+     - +0.047
+     - 0
+     - 0 (without extra rules)
+     - 3024.5 x 3008.9
+     - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_slice
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.018
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1097.8 x 1508.2
+     - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_top
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.064
+     - 0
+     - +0.046
+     - 0
+     - 0 (without extra rules)
+     - 4525.0 x 1973.2
+     - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_slice_square
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.093
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1435.2 x 1152.9
+     - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_top_square
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.144
+     - 0
+     - +0.047
+     - 0
+     - 0 (without extra rules)
+     - 3024.5 x 3008.9
+     - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_top_square
+     - full DRC deck with the extra rules, beside other work, on the release GDS (PASS, 5,640 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 3024.5 x 3008.9
+     - see record

@@ -84,7 +84,103 @@ from a fresh clone of 2ca9f5a.
 Release run
 -----------
 
-RELEASE_RUN
+In a fresh clone of 2ca9f5a with an empty build folder, ``make signoff
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` built the four levels from
+synthesis to GDS and views, signed each off whole in turn and ran the own
+checks of both tops, in 102 min 16 s on 8 cores (CI ran beside it for its
+first 20 minutes). Its summary::
+
+   pcr_slice: SIGNOFF PASS pcr_slice: 31 passed; not applicable: frozen, levels, faults
+   pcr_top: SIGNOFF PASS pcr_top: 32 passed; not applicable: frozen, faults
+   pcr_slice_square: SIGNOFF PASS pcr_slice_square: 31 passed; not applicable: frozen, levels, faults
+   pcr_top_square: SIGNOFF PASS pcr_top_square: 32 passed; not applicable: frozen, faults
+   pcr_top check-alarm-count: PASS       pcr_top_square check-alarm-count: PASS
+   pcr_top check-scan: PASS              pcr_top_square check-scan: PASS
+   pcr_top check-xprop: PASS             pcr_top_square check-xprop: PASS
+   pcr_top check-clocks: PASS            pcr_top_square check-clocks: PASS
+   pcr_top check-utilization: PASS       pcr_top_square check-utilization: PASS
+   pcr_top check-power: PASS             pcr_top_square check-power: PASS
+   pcr_top trunk-report: PASS            pcr_top_square trunk-report: PASS
+   pcr_top check-flat-timing: PASS       pcr_top_square check-flat-timing: PASS
+   pcr_top check-rtl-equivalence: PASS   pcr_top_square check-rtl-equivalence: PASS
+   pcr_top check-abstract: PASS          pcr_top_square check-abstract: PASS
+   pcr_top check-edge-metal: PASS        pcr_top_square check-edge-metal: PASS
+
+(the two tops' check lines are set side by side here; the file lists them one
+a line). The GDS of the four levels equal the working tree's and, for the
+first chip, release 1.3.1's: ``pcr_slice`` 7b172560..., ``pcr_top``
+23eca055..., ``pcr_slice_square`` 773ce011..., ``pcr_top_square``
+0394140c.... The manifest of the hand-off files is ``runs/r19_manifest.txt``
+and the derivative's trunk report ``runs/r19_trunk_report_square.txt``.
+
+The derivative beside release 1.3.1, all from this run unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 (first chip)
+     - Derivative (second chip)
+   * - Top outline and area
+     - 4,524.96 x 1,973.16 um, 8.928 mm2
+     - 3,024.48 x 3,008.88 um, 9.100 mm2
+   * - Slice outline and area
+     - 1,097.76 x 1,508.22 um, 1.656 mm2
+     - 1,435.20 x 1,152.90 um, 1.655 mm2
+   * - Wire length at sign-off, top and slice
+     - 3,730,358 um, 1,264,372 um
+     - 3,592,573 um, 1,075,127 um
+   * - Setup and hold at sign-off, top
+     - +0.064 ns, +0.046 ns
+     - +0.144 ns, +0.047 ns
+   * - Setup and hold at sign-off, slice
+     - +0.018 ns, +0.124 ns
+     - +0.093 ns, +0.110 ns
+   * - Setup and hold flat (``check-flat-timing``)
+     - +0.015 ns, +0.073 ns
+     - +0.096 ns, +0.012 ns
+   * - Worst slack by class
+     - see the table below
+     - see the table below
+   * - Core insertion and skew over every core sink, slow
+     - 4.604 ns, 0.660 ns
+     - 4.064 ns, 0.636 ns
+   * - Top's own core sinks and SRAM pins, slow (trunk report)
+     - 3,734 sinks, skew 0.233 ns; SRAM pins within 0.080 ns of the target
+     - 3,734 sinks, skew 0.262 ns; SRAM pins within 0.093 ns of the target
+   * - Tap A and tap B insertion and skew, slow
+     - 2.637 / 0.362 ns, 1.884 / 0.320 ns
+     - 1.614 / 0.258 ns, 2.353 / 0.336 ns
+   * - Regional gate enables, setup at slow (trunk report)
+     - +1.893 ns at least
+     - +2.498 ns at least
+   * - IR drop, worst rail, top and slice
+     - 0.162%, 0.029%
+     - 0.125%, 0.035%
+   * - Standard-cell power at full load, idle over full
+     - 55.401 mW, 5.7%
+     - 54.993 mW, 5.9%
+   * - Sign-off power, top and slice
+     - 72.591 mW, 5.661 mW
+     - 72.251 mW, 5.485 mW
+   * - Mutants caught, top and slice (all / control)
+     - 28 / 16, 27 / 19
+     - 29 / 16, 27 / 19
+   * - Starting utilization, slice and top
+     - 52.92%, 51.61%
+     - 52.95%, 47.62%
+
+At the derivative top mutant 14 (``res_bearer`` never reset in a slice) was
+set aside by sign-off's draw rather than run, and mutant 29 survived; at
+``pcr_top`` 14 and 29 survived, as in release 1.3.1.
+
+Flat hold at the derivative top is +0.012 ns, at ``rec_tdata[58]`` at fast:
+``u_record.sequence_q[10]`` is clocked at 1.444 ns and the output budget's
+reference register (``u_dispatch.lookup_hold_q``) at 1.632 ns. The output
+path's 0.243 ns covers that 0.188 ns, the 0.050 ns of hold uncertainty and
+less 0.006 ns of pessimism removal, with 0.012 ns to spare. The top-alone
+class report reads +0.134 ns for the same class; the cause of the difference
+was not looked into. It passes and is listed as a weakness.
 
 Slack by class
 --------------
@@ -223,4 +319,17 @@ jobs took about as long as in run r17 or less (extra0 4,946 s against
 CI
 --
 
-CI_RUN
+``.ci/run`` ran from a fresh clone with an empty home folder twice: at
+808a98b it passed in 1,299 s, and at the release commit 2ca9f5a (only the
+sign-off configurations' view entries changed) in 1,231 s, beside the release
+run. Its derivative steps took 157 s (placement) and 3 s (configurations).
+
+What was not run
+----------------
+
+- The full DRC deck on the derivative top alone; it ran beside other work.
+- Capture through the local gates with test patterns; the scan check covers
+  shift only.
+- Density and fill, which sign-off does not check and the flow does not draw.
+- The first chip's levels were not given a record run of their own; the
+  release run compared their figures with release 1.3.1's rows.
