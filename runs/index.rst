@@ -493,3 +493,14 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0
      - 3024.5 x 3008.9
      - see record
+   * - :doc:`r19_release_1_4`
+     - 2ca9f5a
+     - pcr_top_square
+     - full DRC deck with the extra rules, alone, on the release GDS (PASS, 5,740 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 3024.5 x 3008.9
+     - see record

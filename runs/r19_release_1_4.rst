@@ -240,23 +240,21 @@ and the derivative's top scan ports are 0.030 ns thinner.
 Full DRC deck on the derivative top
 -----------------------------------
 
-``signoff run signoff/pcr_top_square_full_deck.toml --only drc -j 6 --out
-DIR`` on the derivative top's GDS of the release layout (0394140c..., the
-same file that both release runs built) passed in 5,640 s, with no marker in
-any job::
+Alone, as in run r17: after the release run, from the release clone of
+2ca9f5a and on its GDS of the derivative top (0394140c...), with each job's
+memory sampled every 10 s and nothing else running::
 
-   PASS  drc          3 of 3 items passed, 5635 s
+  signoff run signoff/pcr_top_square_full_deck.toml --only drc -j 12 --out DIR
+
+It passed in 5,740 s, with no marker in any job::
+
+   PASS  drc          3 of 3 items passed, 5734 s
            note: black boxes, not checked inside: pcr_slice (passed in build/signoff/pcr_slice_square/report.json)
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
-It did not run alone, as run r17's did. To land within the session it was
-started beside CI (whose last 14 minutes it shared), the class reports and
-then the release run's sign-offs on 8 threads, so its jobs shared the
-machine's 15 cores for most of their time, and the times below are longer
-than the deck alone would take. Each job's time is the span of its memory
-samples (every 10 s), so within 10 s; the start is counted from the run's
-first sample:
+Each job's time is the span of its samples, so within 10 s, and its start is
+counted from the first sample of any job:
 
 .. list-table::
    :header-rows: 1
@@ -269,52 +267,55 @@ first sample:
      - Markers
    * - extra0
      - front end
-     - 571 s
-     - 4,946 s
+     - 0 s
+     - 5,130 s
      - 3.70 GB
      - 0
    * - extra1
      - LU.a
-     - 571 s
-     - 730 s
-     - 1.80 GB
+     - 0 s
+     - 799 s
+     - 1.96 GB
      - 0
    * - extra2
      - LU.d
-     - 571 s
-     - 1,013 s
-     - 2.05 GB
+     - 0 s
+     - 1,163 s
+     - 2.02 GB
      - 0
    * - extra3
      - LU.d1
-     - 2,120 s
-     - 1,230 s
+     - 799 s
+     - 990 s
      - 2.24 GB
      - 0
    * - extra4
      - LU.c, LU.c1
-     - 571 s
-     - 1,670 s
-     - 1.93 GB
+     - 0 s
+     - 1,930 s
+     - 1.94 GB
      - 0
    * - extra5
      - metal and via rules, M3.d among them
-     - 2,049 s
+     - 1,163 s
      - 767 s
-     - 2.33 GB
+     - 2.37 GB
      - 0
    * - wells, front, back (main deck, tiled)
      -
-     - 744, 734, 734 s
-     - 4,441, 4,612, 4,612 s
-     - 1.26, 2.68, 2.08 GB
+     - 1,789, 1,930, 1,930 s
+     - 424, 606, 606 s
+     - 1.25, 2.68, 2.03 GB
      - 0
 
-The KLayout processes together held at most 11.5 GB. The main deck's three
-jobs ran 8 times as long as in run r17 (374 to 546 s there, alone), since
-each ran its tiles on two threads beside the other work; the extra rules'
-jobs took about as long as in run r17 or less (extra0 4,946 s against
-6,957 s).
+The KLayout processes together held at most 8.5 GB. The run took 31 minutes
+less than run r17's on the first chip's top (7,602 s), nearly all in extra0
+(6,957 s there).
+
+An earlier run of the same deck on the same GDS (the working tree's, equal
+byte for byte), started with ``-j 6`` beside CI, the class reports and the
+release run's sign-offs, also passed with no marker, in 5,640 s; its main
+deck's jobs took 4,441 to 4,612 s there, sharing the cores.
 
 CI
 --
@@ -327,7 +328,6 @@ run. Its derivative steps took 157 s (placement) and 3 s (configurations).
 What was not run
 ----------------
 
-- The full DRC deck on the derivative top alone; it ran beside other work.
 - Capture through the local gates with test patterns; the scan check covers
   shift only.
 - Density and fill, which sign-off does not check and the flow does not draw.
