@@ -222,7 +222,9 @@ regional gated clock.
    * - ``ctl_bucket``
      - 2
      - in
-     - current bucket from the top's timer
+     - current bucket from the top's timer. It advances by one, only while
+       ``bucket_seen`` equals it and ``sweep_done`` is 1, and at most once in
+       2,048 cycles
    * - ``bucket_seen``
      - 2
      - out
@@ -264,7 +266,8 @@ regional gated clock.
    * - ``evt_miss``
      - 1
      - out
-     - one-cycle pulse per lookup with no hit
+     - one-cycle pulse per lookup with no hit. It does not wait for a result
+       credit, so it can come before the results of earlier lookups
    * - ``evt_parity``
      - 1
      - out
@@ -294,7 +297,7 @@ Tap streams
 Each tap delivers the first 64 bytes of every packet as a header of up to 8
 beats of 64 bits. A beat is transferred at every tap clock edge with
 ``tvalid`` = 1. There is no tready, and ``tvalid`` may be low between any two
-beats.
+beats. A tap clock may stop only while its tap reset is held low.
 
 - Byte k of a beat is ``tdata[8k+7:8k]``, and byte 0 is first on the wire.
   Header byte 8j+k is byte k of beat j.
@@ -314,7 +317,10 @@ Admission. The first beat of a header is written into the FIFO only if at least
 is refused, up to its ``tlast``, and counted once at that ``tlast`` in
 ``TAP_A_DROP`` or ``TAP_B_DROP``. The FIFO holds two 8-beat headers. The
 sustained rate is one header every 8 core cycles per tap, 16.7 Mpps at 133 MHz
-(15 Mpps at 120 MHz).
+(15 Mpps at 120 MHz). Apart from a clear all and the resets, no header is
+refused while the first beats of a tap's headers are at least 8 core cycles
+apart, and two headers can follow back to back once the tap has been idle for
+24 core cycles.
 
 Inserts come only from tap A and lookups only from tap B. An insert whose bearer
 is disabled in ``BEARER_EN`` is dropped at dispatch and counted in
@@ -331,9 +337,9 @@ beat to the one with ``tlast`` (at most 8 beats, 64 bytes). Byte i of the image
 is header byte i when that byte is present and belongs to a selected field, and
 0x00 otherwise. Bytes with ``tkeep`` 0 are absent. Both taps see the same inner
 packet, so both images have the same number of beats. The fields are found from
-the image values, so an absent byte reads as 0 there too. The selection of a
-byte depends only on earlier bytes, so the signature unit finishes a header in
-the cycle that reads its last beat.
+the header bytes, an absent byte reading as 0. The selection of a byte depends
+only on earlier bytes, so the signature unit finishes a header in the cycle that
+reads its last beat.
 
 Signature bits ``[31:30]`` are the slice, ``[29:21]`` the row and ``[20:0]``
 the tag. The time and bearer are not part of the signature.
@@ -486,8 +492,8 @@ APB with 32-bit data and a 16-bit byte address. Every access completes with
 register completes within 64 pclk cycles, except a ``STATS_CMD`` write, which
 completes within 1,024 pclk cycles, including a wait for the initial clear or a
 running command. ``ID`` and ``STATUS`` are answered by the pclk side without the
-handshake. Every other register is in the core domain and is reached through
-the handshake.
+handshake, within 5 pclk cycles, setup phase included. Every other register is
+in the core domain and is reached through the handshake.
 
 An access completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect
 when:
@@ -630,13 +636,13 @@ the last completed access, which is 0 after a write, an error or ``presetn``.
      - 0
      - records sent with bit 43 set
 
-Counters are 32 bits, wrap, and are never cleared by a read. ``ALARMS``
-counts a flagged record at the same core edge at which ``RECORDS`` counts it. A counter read
-returns the count at one core edge between the start of the access and
-``apb_pready``. ``TAP_A_DROP`` and ``TAP_B_DROP`` are the tap-side counts
-brought over in Gray code, and are exact once the tap has been idle for 16 core
-cycles. They belong to the tap domain, so a core reset does not clear them and
-a tap reset does.
+Counters are 32 bits, wrap, and are never cleared by a read. ``RECORDS`` and
+``ALARMS`` count a record at the second core edge after the one that loads it
+into ``rec_tdata``. A read of a core register returns its value at one core
+edge between the start of the access and ``apb_pready``. ``TAP_A_DROP`` and
+``TAP_B_DROP`` are the tap-side counts brought over in Gray code, and are exact
+once the tap has been idle for 16 core cycles. They belong to the tap domain, so
+a core reset does not clear them and a tap reset does.
 
 Statistics commands:
 
@@ -650,8 +656,7 @@ Statistics commands:
   flight, clears all 512 bearers in 512 cycles and then sets the shift in force
   to ``STATS_CMD[19:16]``. The holding registers are unchanged. Results wait in
   the merge buffers meanwhile, so records and lookups are delayed by up to
-  about 530 cycles, and at full load the taps refuse and count headers while it
-  runs.
+  about 530 cycles, and the taps can refuse and count headers while it runs.
 - Every command waits until the initial clear after core reset has ended.
 
 
@@ -670,9 +675,9 @@ Requests that meet
        written)
    * - insert and lookup, one row
      - Served in the order the dispatcher sent them. In the same cycle the
-       insert goes first. When the two headers reach their taps within 256 core
-       cycles of each other the order is not fixed by the ports, and either a
-       match or a miss followed by a loss is correct
+       insert goes first. When the last beats of the two headers reach their
+       taps within 256 core cycles of each other the order is not fixed by the
+       ports, and either a match or a miss followed by a loss is correct
    * - lookup and lookup, one row
      - Served in tap B order. The first takes the entry and the second misses
        or finds an entry in another bank
@@ -720,6 +725,7 @@ Resets
 ------
 
 Each reset can be asserted alone, at any time, while the other domains run.
+``core_rst_n`` and ``presetn`` are held low for at least two core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -741,13 +747,18 @@ Each reset can be asserted alone, at any time, while the other domains run.
        included) and sequence number 0, shift 0. Tap drop counts
        continue. Banks and statistics are cleared (512 cycles). A tap resumes at
        the first beat after a ``tlast`` once it sees the core out of reset, and
-       a header in progress then is refused and counted. At full load some
-       headers are refused during the clear
+       a header in progress then is refused and counted. The tap side sees the
+       reset up to 4 tap cycles after ``core_rst_n`` falls and its release up
+       to 3 core cycles and 4 tap cycles after it rises. A header with beats in
+       either window may be admitted or refused. At full load some headers are
+       refused during the clear
    * - ``tap_a_rst_n`` or ``tap_b_rst_n``
      - That tap's capture state, write pointer and drop counter are reset, and
        its FIFO is emptied from both sides. Beats are ignored and not counted.
        Headers already in the FIFO or partly read are lost without a count,
-       apart from the one refused header counted after release. No
+       apart from the one refused header counted after release. A header read
+       whole from the FIFO at least 4 core cycles before the reset is still
+       dispatched, and for one read later either outcome is correct. No
        request is ever made from part of a header. The other tap, the slices,
        the statistics and APB carry on
      - Beats are ignored for the two cycles of the reset synchronizer, then
