@@ -86,11 +86,11 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[12]}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # Core reset release, no removal check.
 set_false_path -hold -from [get_ports core_rst_n]
-# Tap A reset into its own synchronizer and into the core one that clears the read side of its FIFO.
+# Tap A reset into its own synchronizer and into the core one that catches it for the read side of its FIFO.
 set_max_delay 6.399 -ignore_clock_latency -from [get_ports tap_a_rst_n]
 # Tap A reset release, no removal check.
 set_false_path -hold -from [get_ports tap_a_rst_n]
-# Tap B reset into its own synchronizer and into the core one that clears the read side of its FIFO.
+# Tap B reset into its own synchronizer and into the core one that catches it for the read side of its FIFO.
 set_max_delay 6.399 -ignore_clock_latency -from [get_ports tap_b_rst_n]
 # Tap B reset release, no removal check.
 set_false_path -hold -from [get_ports tap_b_rst_n]

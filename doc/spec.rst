@@ -107,7 +107,8 @@ Pipeline and egress latency
 ---------------------------
 
 The requirement is at most 16 core cycles from the egress header's last beat
-leaving its FIFO to its delay record leaving the chip, with no contention.
+leaving its FIFO to its delay record leaving the chip, with no contention. With
+contention the latency is free, and a clear all adds up to about 530 cycles.
 Cycle n below is the core edge n counted from the edge that pops the last beat
 (cycle 0). The signature unit finishes a header in the cycle that pops its
 last beat, so the table holds for headers of any length.
@@ -257,8 +258,9 @@ Aging sweep
   memory frames stops on demand and resumes in the reference thesis on
   single-event upset detection (Chapter 4, error detection control). An
   occupancy counter per bank (+1 when a write sets the valid bit of a row, -1
-  when a write clears a valid row) ends the sweep at once on an empty bank.
-  ``sweep_done`` is set when the walk has finished.
+  when a write clears a valid row) ends the sweep at once on an empty bank
+  (``sweep_done`` is 1 again at the edge after the take-up). ``sweep_done`` is
+  set when the walk has finished.
 
 Lookups and sweep steps can give a result, so they are started only with a result
 slot guaranteed. Slots count the result buffer space and the credits, with the

@@ -87,7 +87,7 @@ reason = "released by the core reset synchronizer and by those of both FIFO read
 scheme = "reset"
 from = ["tap_a_rst_n", "tap_b_rst_n"]
 modes = ["func"]
-reason = "each tap reset is released by its own synchronizer in the tap domain and, into the core, by the synchronizer that clears the read side of its FIFO"
+reason = "each tap reset is released by its own synchronizer in the tap domain. Into the core it is caught by a reset synchronizer and then passes a two-flop synchronizer, so the read side of its FIFO, its signature unit and the core side of its drop count are cleared, and released, just after a core edge, and no register that only the core reset clears sees them change between edges"
 
 [[crossing]]
 scheme = "reset"
