@@ -108,7 +108,8 @@ Pipeline and egress latency
 
 The requirement is at most 16 core cycles from the egress header's last beat
 leaving its FIFO to its delay record leaving the chip, with no contention. With
-contention the latency is free, and a clear all adds up to about 530 cycles.
+contention the latency is free, and a clear-all command adds up to about 530
+cycles.
 Cycle n below is the core edge n counted from the edge that pops the last beat
 (cycle 0). The signature unit finishes a header in the cycle that pops its
 last beat, so the table holds for headers of any length.
