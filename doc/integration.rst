@@ -484,8 +484,9 @@ Resets and scan
 
 ``core_rst_n``, ``tap_a_rst_n``, ``tap_b_rst_n`` and ``presetn`` are active
 low, asserted asynchronously and released through a two-flop synchronizer in
-each domain that reads them. Each can be asserted alone. The slices receive the
-core reset already synchronized. ``presetn`` reaches the bridge's core side
+each domain that reads them. Each can be asserted alone. ``core_rst_n`` and
+``presetn`` must be held low for at least two core cycles. The slices receive
+the core reset already synchronized. ``presetn`` reaches the bridge's core side
 through a two-flop synchronizer as well, so the core side is reset at the
 second core edge after ``presetn`` falls.
 
