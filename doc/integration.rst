@@ -488,7 +488,12 @@ each domain that reads them. Each can be asserted alone. ``core_rst_n`` and
 ``presetn`` must be held low for at least two core cycles. The slices receive
 the core reset already synchronized. ``presetn`` reaches the bridge's core side
 through a two-flop synchronizer as well, so the core side is reset at the
-second core edge after ``presetn`` falls.
+second core edge after ``presetn`` falls. A tap reset is caught by a reset
+synchronizer in the core at once, however short, and then passes a two-flop
+synchronizer, so its FIFO's read side and signature unit are reset at the
+second or third core edge after it falls. A tap reset held low for less than
+4 tap cycles can make the tap refuse one more header after its release (see
+the interface specification, Resets).
 
 Thirteen mux-D scan chains run from ``scan_in[12:0]`` to ``scan_out[12:0]``,
 one clock domain a chain:

@@ -533,7 +533,9 @@ the last completed access, which is 0 after a write, an error or ``presetn``.
      - RW
      - 120000
      - bucket period in core cycles. A new value applies to the period in
-       progress
+       progress. A period that ends during the write's access ends at the old
+       or the new value, or within 3 core edges of the write when the new
+       value is below the count already reached
    * - 0x014
      - ``BUCKET_STATE``
      - RO
@@ -547,7 +549,7 @@ the last completed access, which is 0 after a write, an error or ``presetn``.
      - ``[8:0]`` bearer, ``[13:12]`` op (0 snapshot, 1 snapshot and clear,
        2 clear all), ``[19:16]`` shift (used by clear all only). A write runs
        the command and completes when the statistics pipeline has done it.
-       Reads return the last accepted value, other bits 0
+       Reads return the last command that the pipeline took, other bits 0
    * - 0x024
      - ``STATS_MATCHED``
      - RO
@@ -753,19 +755,26 @@ Each reset can be asserted alone, at any time, while the other domains run.
        either window may be admitted or refused. At full load some headers are
        refused during the clear
    * - ``tap_a_rst_n`` or ``tap_b_rst_n``
-     - That tap's capture state, write pointer and drop counter are reset, and
-       its FIFO is emptied from both sides. Beats are ignored and not counted.
-       Headers already in the FIFO or partly read are lost without a count,
-       apart from the one refused header counted after release. A header read
-       whole from the FIFO at least 4 core cycles before the reset is still
-       dispatched, and for one read later either outcome is correct. No
-       request is ever made from part of a header. The other tap, the slices,
-       the statistics and APB carry on
+     - That tap's capture state, write pointer and drop counter are reset at
+       once. The read side of its FIFO, its signature unit and the core side
+       of its drop count are reset at the second or third core edge after the
+       reset falls, so the FIFO is emptied from both sides and ``TAP_A_DROP``
+       or ``TAP_B_DROP`` reads either the count before the reset or 0. Beats
+       are ignored and not counted. A header read whole from the FIFO at least
+       4 core cycles before the reset is still dispatched, and for one read
+       later either outcome is correct. Other headers in the FIFO or partly
+       read are lost without a count, apart from the one refused header
+       counted after release. No request is ever made from part of a header.
+       The other tap, the slices, the statistics and APB carry on
      - Beats are ignored for the two cycles of the reset synchronizer, then
        discarded through the first ``tlast`` after that, which counts one
        refused header.
        This includes a whole header that starts in the first cycle after the
-       reset. The next header is admitted normally
+       reset. The next header is admitted normally. After a reset held low
+       for less than 4 tap cycles, a header whose first beat comes within 4
+       tap cycles after the ignored ones can also be refused and counted,
+       because the tap side can still see the FIFO's read pointer from before
+       the reset
    * - ``presetn``
      - The pclk side of the bridge is reset, and through a synchronizer the
        core side of the handshake. ``apb_pready`` is 0 and no access is
@@ -794,7 +803,7 @@ First transfers after each reset:
   insert is dropped as disabled, because all bearers stay disabled until
   ``BEARER_EN`` is written.
 - After a tap reset, the first header is discarded and counted as above, and
-  the following one is processed.
+  the following one is processed, unless the reset was short (see the table).
 - After ``presetn``, the first access waits as above and then completes with
   the register's current value.
 

@@ -95,6 +95,15 @@ queue in the tap FIFO. The tap FIFOs are therefore the only place where headers
 are dropped. When an insert and a lookup for the same slice are ready in the
 same cycle, the insert goes first.
 
+A request that waits is held in the dispatcher. The dispatcher's ready to a
+signature unit means that nothing will be pending at the next edge, so it is
+low already in the cycle in which a request is blocked, and a header's last
+beat waits for it. A one-beat header, which starts and ends in one cycle,
+therefore never finishes over a blocked result. The enable bit of an insert's
+bearer is looked up a cycle ahead, for the header whose last beat is read at
+that edge (its bearer taken from the FIFO head for a one-beat header) or else
+for the insert still pending, and decides the drop in the next cycle.
+
 Slices send results (matches and losses) to the statistics merge on credits as
 well. Each slice holds ``RESULT_CREDITS`` = 4 credits, one per entry of its
 buffer in the merge. The merge serves one result per cycle, round robin over the
@@ -475,10 +484,16 @@ already synchronized by ``pcr_clkctl``.
 
 - The core reset also reaches each tap side through a synchronizer, where it
   holds the write pointer at 0 and makes the receiver refuse and count headers.
-- Each tap FIFO's read side is reset by the core reset and by its own tap reset,
-  both synchronized into the core clock (``tap_a_fifo_rst_n``,
-  ``tap_b_fifo_rst_n``). A reset of either side therefore empties the FIFO from
-  both sides.
+- Each tap FIFO's read side is reset by the core reset and by its own tap reset
+  (``tap_a_fifo_rst_n``, ``tap_b_fifo_rst_n``). The tap reset is caught by a
+  reset synchronizer and then passes a two-flop synchronizer, so it asserts
+  just after a core edge, like ``presetn`` at the bridge. It also clears the
+  tap's signature unit and the core side of its drop count. Registers that
+  only the core reset clears (the dispatcher's credits and holding registers,
+  the enable registers) therefore see the reset's effects only at core edges.
+  A reset of either side empties the FIFO from both sides. The FIFO entries
+  have no reset, because the core side reads the head entry unsynchronized
+  until it sees the tap reset.
 - ``presetn`` resets the pclk side of the bridge and, through a synchronizer in
   ``pcr_clkctl``, the core side of the handshake. Core registers keep their
   values.
