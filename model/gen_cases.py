@@ -1259,7 +1259,28 @@ def signature(core_ns):
         case.send(0, t + 300, ingress, bearer, garbage=garbage[1])
         case.send(1, t + 1500, egress, bearer, garbage=garbage[2])
         t += 2500
-    case.phase(t + 2000, [("records", 5000)] + case.counters() + sample_stats(case, bearers))
+    items = [("records", 5000)] + case.counters() + sample_stats(case, bearers)
+    case.phase(t + 2000, items)
+    t += 2000 + phase_cost(items) + 1000
+
+    # One-beat inserts behind an 8-beat insert of the other enable state, well after it and right behind it
+    # on the tap. The signature unit takes a one-beat header's bearer at the edge that loads its result.
+    enabled, disabled = 10, 300
+    word = disabled // 32
+    items = [("write", m.BEARER_EN + 4 * word, m.MASK32 & ~(1 << (disabled % 32)), 0),
+             ("read", m.BEARER_EN + 4 * word)]
+    case.phase(t, items)
+    t += phase_cost(items) + 1000
+    for gap in (300, 1):
+        for first, second in ((enabled, disabled), (disabled, enabled)):
+            long = case.fresh(t, t + 1500, whole=True)
+            short = case.fresh(t, t + 1800, short=True)
+            case.send(0, t, long, first)
+            case.send(0, t + gap, short, second)
+            case.send(1, t + 1500, long, first)
+            case.send(1, t + 1800, short, second)
+            t += 2500
+    case.phase(t + 2000, [("records", 5000)] + case.counters() + sample_stats(case, [enabled, disabled]))
     return case
 
 

@@ -306,3 +306,32 @@ def test_core_edges_follow_the_core_period():
     for n in (1, 2, 1000):
         assert case.core_edge(case.edge_ns(n) + 0.1) == n
         assert case.core_edge(case.edge_ns(n) - 0.1) == n - 1
+
+
+def test_one_beat_insert_takes_its_own_enable():
+    model = m.Correlator()
+    model.enable_bearers([10])
+    long = packet(payload=bytes(range(40)))
+    short = bytes([0x10]) + bytes(range(7))
+    model.insert(1000, long, 64, 1000, 10)
+    model.insert(1300, short, 8, 1300, 300)
+    assert (model.counters[m.INSERTS], model.counters[m.DISABLED_DROP]) == (1, 1)
+    model.insert(2000, long, 64, 2000, 300)
+    model.insert(2001, short, 8, 2001, 10)
+    assert (model.counters[m.INSERTS], model.counters[m.DISABLED_DROP]) == (2, 2)
+
+
+def tap_headers(case, tap):
+    return [h for t, _, kind, h in sorted(case.events, key=lambda e: (e[0], e[1])) if kind == "header" and h.tap == tap]
+
+
+@pytest.mark.parametrize("core_ns", [8.333, 7.5])
+def test_signature_run_has_one_beat_inserts_after_either_enable(core_ns):
+    case = g.signature(core_ns)
+    pairs = set()
+    headers = tap_headers(case, 0)
+    for before, after in zip(headers, headers[1:]):
+        if before.length == 64 and after.length <= 8 and {before.bearer, after.bearer} == {10, 300}:
+            pairs.add((before.bearer, after.bearer, after.start - before.start < 10))
+    assert pairs == {(10, 300, False), (300, 10, False), (10, 300, True), (300, 10, True)}
+
