@@ -892,6 +892,25 @@ def credits(core_ns):
     later_bearers = [51, 52, 53, 54]
     t = isolated_pairs(case, t, 12, 600, 1500, later_bearers)
 
+    # A one-beat lookup right behind a lookup that is held for a cycle. An insert and a lookup for one slice,
+    # written into their FIFOs after the same core edge, finish in the same cycle, and the insert goes first.
+    # The one-beat lookup follows the held one on tap B without a gap, so it is at the head of the FIFO at
+    # the next edge, and it matches an entry inserted 2 us before.
+    entry_bearers = [5, 6, 7, 8]
+    held_bearers = [60, 61, 62, 63]
+    for k, (bearer, other) in enumerate(zip(entry_bearers, held_bearers)):
+        t = safe_start(case, t + 1000, 4000)
+        entry = case.fresh(t, t + 3000, short=True)
+        stored = case.send(0, t, entry, bearer)
+        edge = case.core_edge(t + 2000)
+        insert = case.fresh(t + 2000, t + 3500, k, whole=True)
+        miss = case.fresh(t + 2000, t + 2000, k, whole=True)
+        case.send_at_edge(0, edge, insert, other)
+        held = case.send_at_edge(1, edge, miss, other)
+        case.send(1, held.start + 1, entry, bearer, time=stored.time + 99)
+        case.send(1, t + 3500, insert, other)
+        t += 4000
+
     # sweeps in an idle chip
     check_at = max(case.hold_until(burst_at) + 4000, t + 4000)
 
@@ -909,7 +928,7 @@ def credits(core_ns):
             items += [("read", m.SLICE_DUP + 8 * s), ("read", m.SLICE_COLLISION + 8 * s)]
         items += [("optional", b) for b in burst_bearers]
         items += [("loss_plus", junk, m.TAP_A_DROP, junk_count + drops[0])]
-        items += sample_stats(case, later_bearers + [31, 40, 41])
+        items += sample_stats(case, later_bearers + [31, 40, 41] + entry_bearers + held_bearers)
         return items
 
     case.event(check_at, "model", lambda t_now: case.phase_now(t_now, finish(t_now)))

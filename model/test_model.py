@@ -335,3 +335,19 @@ def test_signature_run_has_one_beat_inserts_after_either_enable(core_ns):
             pairs.add((before.bearer, after.bearer, after.start - before.start < 10))
     assert pairs == {(10, 300, False), (300, 10, False), (10, 300, True), (300, 10, True)}
 
+
+@pytest.mark.parametrize("core_ns", [8.333, 7.5])
+def test_credits_run_has_one_beat_lookups_behind_a_held_lookup(core_ns):
+    case = g.credits(core_ns)
+    inserts = {h.at_edge: h for h in tap_headers(case, 0) if h.at_edge is not None}
+    headers = tap_headers(case, 1)
+    found = 0
+    for held, behind in zip(headers, headers[1:]):
+        insert = inserts.get(held.at_edge) if held.at_edge is not None else None
+        if insert is None or behind.length > 8:
+            continue
+        assert held.length == 64 and insert.length == 64
+        assert g.place(bytes(held.data))[0] == g.place(bytes(insert.data))[0]
+        assert 0 < behind.start - held.start < 10
+        found += 1
+    assert found == 4
