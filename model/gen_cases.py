@@ -49,6 +49,7 @@ K_HOOK = 0x11
 K_SWEEP = 0x12
 K_FAULT = 0x13
 K_ALARMS = 0x14
+K_EITHER = 0x15  # v0 if the last cut STATS_CMD write took effect, else v1
 K_END = 0xFF
 K_DONE = 0xFE
 
@@ -59,6 +60,8 @@ HOOK_CORE_RESET = 3
 HOOK_PCLK_RESET = 4
 HOOK_ALARM_RESET = 5
 HOOK_PCLK_PULSE = 6
+HOOK_STATS_CUT = 7
+HOOK_STATS_CUT_AFTER_RESET = 8
 
 # Sweep walks in an idle chip. A walk to the last rows needs about 512 bank cycles, and the limit in core
 # cycles adds half of that again for the pipeline, the result slots and the polling.
@@ -364,6 +367,9 @@ class Case:
                 self.check(K_WRITE, m.DELAY_ALARM, item[1], 0, 0)
             elif op == "alarms":
                 self.check(K_ALARMS, m.ALARMS, *self.model.alarms_range())
+            elif op == "either":
+                _, address, taken, kept = item
+                self.check(K_EITHER, address, taken, kept)
             elif op == "stats":
                 _, bearer, op_code = item
                 words = self.model.stats_command(op_code, bearer)
@@ -567,9 +573,9 @@ def add_stats(total, stats):
 ACCESS_NS = 230
 COSTS = {"read": 1, "write": 1, "base": 1, "delta": 1, "range": 1, "sum": 2, "stats": 4, "accumulate": 4,
          "total": 4, "optional": 4, "loss_plus": 5, "records": 4, "init_done": 20, "model": 0, "sweep": 40,
-         "fault": 0, "alarm_write": 1, "alarms": 1}
+         "fault": 0, "alarm_write": 1, "alarms": 1, "either": 1}
 HOOK_NS = {HOOK_LATENCY: 0, HOOK_CORE_RESET: 4000, HOOK_PCLK_RESET: 3000, HOOK_ALARM_RESET: 4000,
-           HOOK_PCLK_PULSE: 200}
+           HOOK_PCLK_PULSE: 200, HOOK_STATS_CUT: 1500, HOOK_STATS_CUT_AFTER_RESET: 22000}
 
 
 def phase_cost(items):
@@ -832,8 +838,59 @@ def reset_pclk(core_ns):
                           ("model", lambda t_now: case.model.stats_command(m.OP_CLEAR_ALL, 0, 2))]
                + sample_stats(case, bearers) + [("read", m.STATS_SHIFT, 2)])
     t = isolated_pairs(case, 48000, 40, 250, 2000, bearers)
-    case.phase(t + 2500, [("records", 5000), ("read", m.STATS_SHIFT)] + case.counters()
-               + sample_stats(case, bearers))
+    items = [("records", 5000), ("read", m.STATS_SHIFT)] + case.counters() + sample_stats(case, bearers)
+    case.phase(t + 2500, items)
+    t += 2500 + phase_cost(items) + 1000
+
+    # Clear all written while the initial clear after a core reset runs, so that it waits for that clear,
+    # and cut 20 to 180 pclk cycles into the access. STATS_SHIFT is read 2,000 core cycles later.
+    items = []
+    for cycles in range(20, 181, 20):
+        items += [("model", lambda t_now: case.model.core_reset(t_now)),
+                  ("hook", HOOK_STATS_CUT_AFTER_RESET, (m.OP_CLEAR_ALL << 12) | (1 << 16), 0, 20000 * cycles),
+                  ("either", m.STATS_SHIFT, 1, 0)]
+    case.phase(t, items)
+    t += phase_cost(items) + 1000
+    case.setup(t)
+    t += phase_cost([("write", 0, 0, 0)] * 16 + [("init_done",)]) + 1000
+    command = (m.OP_CLEAR_ALL << 12) | (3 << 16)
+    items = [("write", m.STATS_CMD, command, 0), ("read", m.STATS_CMD, command), ("read", m.STATS_SHIFT, 3)]
+    case.phase(t, items)
+    t += phase_cost(items) + 1000
+
+    # STATS_CMD writes cut by presetn in 1 ns steps across the core cycle in which the bridge hands the
+    # command to the pipeline. Each write follows a snapshot of a bearer that never matched, so the holding
+    # registers tell whether the cut command ran. A snapshot with clear is then repeated whole, which reads
+    # zeros only if the cut one ran.
+    zero, snapped = 107, 100
+    offsets_ps = list(range(100000, 126000, 1000))
+    cleared = list(range(108, 108 + len(offsets_ps)))
+    holding = (m.STATS_MATCHED, m.STATS_DELAY_SUM, m.STATS_LOSS_MAX)
+    t = isolated_pairs(case, t, 2 * (1 + len(cleared)), 250, 2000, [snapped] + cleared) + 2500
+
+    def cut_items(words):
+        kept = words(zero)
+        items = []
+        for offset in offsets_ps:
+            items += [("write", m.STATS_CMD, zero, 0), ("hook", HOOK_STATS_CUT, snapped, zero, offset)]
+            items += [("either", a, new, old) for a, new, old in zip(holding, words(snapped), kept)]
+        for offset, bearer in zip(offsets_ps, cleared):
+            command = (m.OP_SNAPSHOT_CLEAR << 12) | bearer
+            counts = words(bearer)
+            items += [("write", m.STATS_CMD, zero, 0), ("hook", HOOK_STATS_CUT, command, zero, offset)]
+            items += [("either", a, new, old) for a, new, old in zip(holding, counts, kept)]
+            items += [("write", m.STATS_CMD, command, 0)]
+            items += [("either", a, 0, old) for a, old in zip(holding, counts)]
+        return items
+
+    case.event(t, "model", lambda t_now: case.phase_now(
+        t_now, [("records", 5000)] + cut_items(lambda b: case.model.stats[b].words())))
+    t += phase_cost([("records", 5000)] + cut_items(lambda b: (0, 0, 0))) + 1000
+
+    # normal operation after the cuts
+    t = isolated_pairs(case, t, 16, 250, 2000, bearers)
+    case.phase(t + 2500, [("records", 5000), ("read", m.STATS_CMD, (m.OP_SNAPSHOT_CLEAR << 12) | cleared[-1]),
+                          ("read", m.STATS_SHIFT)] + case.counters() + sample_stats(case, bearers + [snapped, zero]))
     return case
 
 
