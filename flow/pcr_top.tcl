@@ -70,7 +70,10 @@ set read_register_lag 0.12            ;# their clock after the register target: 
 set read_register_buffer sg13g2_buf_2
 set tree_setup_margin 0.05
 set repair_margin 15                  ;# percent of the slew and load limits
-set case_tree_repair 0                ;# scan_mode and scan_en trees repaired on wires estimated without the case
+# The trees of scan_mode and scan_en are repaired on wires estimated again once their case is lifted. On wires
+# estimated under the case they went unrepaired: scan_mode across 5.5 mm of the derivative (run r18), scan_en into
+# tap B's reset synchronizer here (2.615 ns against 2.507 ns at sign-off, run r20).
+set case_tree_repair 1
 set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
 set insertion_limit 5.1
 set core_skew_limit 0.7

@@ -19,6 +19,3 @@ set tap_receivers {}                  ;# receivers fenced in the west part of th
 set tap_region_density 0.65
 set fence_script flow/top_square_fences.tcl
 set gate_corner 250.0                 ;# um of the strip's south end left to the gates and the trunk root
-# The scan_mode tree reaches the four slices across 5.5 mm of this die, and went unrepaired on wires estimated
-# under the case analysis (run r18), so the trees of scan_mode and scan_en are repaired on wires estimated again.
-set case_tree_repair 1
