@@ -170,7 +170,7 @@ placement. ``scan_en`` and ``scan_mode`` are 0 in functional operation.
 Slice ports
 -----------
 
-``pcr_slice`` has one parameter, ``QUEUE_DEPTH`` (16 planned, 8 to 24). All
+``pcr_slice`` has one parameter, ``QUEUE_DEPTH`` (24, from the accepted 8 to 24). All
 ports are on its south edge and every one is registered at the boundary. The
 clock of every signal port is ``core_clk`` of the slice, which is the slice's
 regional gated clock.
