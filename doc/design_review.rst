@@ -565,3 +565,116 @@ statistics loop and read, the record port, scan hops, power and IR drop.
        at the west end of the slice's pin stretch
      - Pin positions in the slice's DEF and top sign-off setup at slow
        (run r18)
+
+Release 1.5 front end and bridge
+--------------------------------
+
+Four defects of the top's front end and register bridge were found against
+the interface specification, each with a failing case, and mended in the RTL
+(FE-1 to FE-4). The change was then reviewed as the plan was: the review took
+the specification and the RTL change and worked through the dispatcher's
+ready and enable lookup, throughput and latency, the signature unit's data
+path, ``STATS_CMD`` under ``presetn``, tap resets of every width and phase on
+both sides of the FIFO, X propagation and scan. It simulated a unit bench of
+both signature units and the dispatcher against a FIFO model (random credit
+stalls, enable changes and one-beat mixes, 800,000 cycles, with the old ready
+put back as a check that it fails), a sweep of short tap resets, the twelve
+bench runs and the four-state reset bench, and reasoned the rest edge by edge.
+It found FE-6 and FE-7. FE-5 was found while FE-4 was mended. Areas without a
+fault: throughput and latency, the enable lookup with held inserts, the
+signature data path, ``STATS_CMD`` under ``presetn`` at every state of the
+handshake, the core side of a tap reset at two and at three core edges, a
+core reset together with a tap reset, X propagation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 25 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FE-1 A one-beat ingress header takes the previous header's enable
+     - Bearer 10 enabled, 300 disabled. An 8-beat insert of bearer 10, then a
+       one-beat insert of bearer 300: the second is inserted, since its
+       bearer and result load at one edge and the enable registered a cycle
+       ahead is still the first header's. The other way round a one-beat
+       insert of an enabled bearer is dropped
+     - serious
+     - The enable is looked up a cycle ahead for the header whose last beat
+       is read at that edge, its bearer taken from the FIFO head for a
+       one-beat header, or else for the pending insert
+     - ``signature`` (one-beat inserts after 8-beat inserts of the other
+       state, both ways): fails on 949c7f8 with wrong records and bearer
+       statistics, passes from b7299ac (run r20)
+   * - FE-2 A one-beat header behind a blocked result is lost
+     - An insert and an 8-beat lookup for one slice are presented together,
+       so the lookup is held. Ready was still high in that cycle, so a
+       one-beat lookup finished at the same edge, was neither taken nor held,
+       and vanished: no count, no record, its entry later swept as a loss
+     - serious
+     - Ready means that nothing is pending at the next edge, so it is low in
+       the cycle in which a result is blocked. The image and CRC input are
+       selected by the head's first flag, so the ready only enables registers
+     - ``credits`` (four one-beat lookups behind held lookups, one per
+       slice): fails on 949c7f8, passes from b7299ac (run r20)
+   * - FE-3 A cut ``STATS_CMD`` write reads as done without running
+     - A clear all with shift 1 written during the initial clear, or a
+       snapshot written behind a snapshot of another bearer, cut by
+       ``presetn`` before the pipeline takes it: ``STATS_CMD`` reads the new
+       command, ``STATS_SHIFT`` stays 0 or the holding registers keep the
+       other bearer's words
+     - serious
+     - The command runs from the held write data, and ``STATS_CMD`` loads at
+       the edge where the pipeline takes it
+     - ``reset_pclk`` (cuts every 20 pclk cycles during the clear, and every
+       1 ns over the snapshot's window, judged by the read-back): fails on
+       949c7f8, passes from ffb0d81 (run r20)
+   * - FE-4 A tap reset clears core registers between core edges
+     - At full load a tap reset falls just before a core edge in a cycle in
+       which the dispatcher takes that tap's request. It clears the signature
+       unit and FIFO read side at once, so the dispatcher's credit count and
+       request register, cleared only by the core reset, can disagree on
+       whether the request was taken: a credit is lost for good, or the count
+       mixes the bits of 24 and 23
+     - serious
+     - The tap reset is caught by a reset synchronizer and then passes a
+       two-flop synchronizer, so the core side is cleared just after a core
+       edge. The FIFO entries lose their reset, so that no entry changes
+       under the core side before it is reset
+     - ``reset_taps`` (a reset in the dispatch cycle of each tap, then every
+       slice's credits measured): passes from 6f9e3ab. A zero-delay
+       simulation cannot show the race, and this run passes on 949c7f8 too.
+       Sign-off's crossings check with the reset entry's reason (run r20)
+   * - FE-5 A tap reset steps its Gray drop count straight to 0
+     - The core's synchronizer can sample a mix of the old count and 0, so a
+       ``TAP_x_DROP`` read in that cycle returns neither
+     - minor
+     - The core side of the count is cleared with the tap's FIFO read side,
+       so a read returns the count before the reset or 0
+     - None in simulation, for the reason of FE-4. The reset entry's reason
+       at sign-off (run r20)
+   * - FE-6 A short tap reset can refuse one more header
+     - A 1 ns tap reset just after a core edge. The tap side is out of reset
+       at the second tap edge and samples the core's read pointer before the
+       core side has cleared it (its second core edge), reads 26 entries used
+       and refuses the header after the discarded one. 5 of 63 cases of
+       width and phase at each core period, widths 0.2 to 1.8 ns
+     - minor
+     - None. The interface specification states it (a reset under 4 tap
+       cycles). Clearing the tap side's read-pointer synchronizer with the
+       core side's reset removes it in simulation, but asserts a core-domain
+       reset into tap registers at any instant of the tap cycle, the hazard
+       that FE-4 removes, with 0.6 ns of margin at 8.333 ns
+     - The review's width and phase sweep. The bench holds its added tap
+       resets for at least 4 tap cycles
+   * - FE-7 A cut write that repeats the last command cannot be read back
+     - ``STATS_CMD`` reads 0x1005 after a snapshot and clear of bearer 5. The
+       same write again, cut by ``presetn``, reads 0x1005 whether it ran or
+       not, so a retry can repeat a snapshot and clear
+     - minor
+     - The interface specification says that software which must know writes
+       a different command between two equal ones
+     - Document only. ``reset_pclk`` writes a snapshot of an idle bearer
+       before each cut command

@@ -787,7 +787,10 @@ Each reset can be asserted alone, at any time, while the other domains run.
        within 16 pclk cycles of the release
 
 An access cut by ``presetn`` has taken effect whole or not at all, never in
-part and never twice. Software reads the register back to find out. In release
+part and never twice. Software reads the register back to find out. A cut
+``STATS_CMD`` write that repeats the last command reads back the same either
+way, so software that must know writes a different command in between (a
+snapshot of an idle bearer serves). In release
 1.1 ``presetn`` reaches the core side through a two-flop synchronizer, so the
 core side is reset at the second core edge after ``presetn`` falls, and a write
 that it takes meanwhile is done in one edge. Release 1.0 resets the core side
