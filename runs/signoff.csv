@@ -41,35 +41,35 @@ pcr_top,bench_idle_start_ns,118540
 pcr_top,bench_load_end_ns,47478
 pcr_top,bench_load_start_ns,17243
 pcr_top,bench_record_latency_cycles,10
-pcr_top,cell_area_um2,841294
+pcr_top,cell_area_um2,842774
 pcr_top,core_area_um2,1.92664e+06
 pcr_top,die_area_um2,8.92847e+06
-pcr_top,excepted_endpoints,1966
+pcr_top,excepted_endpoints,1986
 pcr_top,exceptions,50
-pcr_top,hold_slack_ns,0.046351
+pcr_top,hold_slack_ns,0.044442
 pcr_top,max_delays_ns,18.899
 pcr_top,period_ns,7.5
-pcr_top,power_mw,72.5908
-pcr_top,setup_slack_ns,0.064455
-pcr_top,synth_cells,26494
-pcr_top,timed_endpoints,35498
-pcr_top,wire_length_um,3.73036e+06
+pcr_top,power_mw,72.7396
+pcr_top,setup_slack_ns,0.158789
+pcr_top,synth_cells,26896
+pcr_top,timed_endpoints,35454
+pcr_top,wire_length_um,3.80797e+06
 pcr_top_square,bench_header_interval_cycles,8
 pcr_top_square,bench_idle_end_ns,172300
 pcr_top_square,bench_idle_start_ns,118540
 pcr_top_square,bench_load_end_ns,47478
 pcr_top_square,bench_load_start_ns,17243
 pcr_top_square,bench_record_latency_cycles,10
-pcr_top_square,cell_area_um2,834254
-pcr_top_square,core_area_um2,9.01146e+06
-pcr_top_square,die_area_um2,9.1003e+06
-pcr_top_square,excepted_endpoints,1966
+pcr_top_square,cell_area_um2,834624
+pcr_top_square,core_area_um2,9.02284e+06
+pcr_top_square,die_area_um2,9.11173e+06
+pcr_top_square,excepted_endpoints,1986
 pcr_top_square,exceptions,50
-pcr_top_square,hold_slack_ns,0.047136
+pcr_top_square,hold_slack_ns,0.047707
 pcr_top_square,max_delays_ns,18.899
 pcr_top_square,period_ns,7.5
-pcr_top_square,power_mw,72.2513
-pcr_top_square,setup_slack_ns,0.144392
-pcr_top_square,synth_cells,26504
-pcr_top_square,timed_endpoints,35498
-pcr_top_square,wire_length_um,3.59257e+06
+pcr_top_square,power_mw,71.9838
+pcr_top_square,setup_slack_ns,0.072759
+pcr_top_square,synth_cells,26963
+pcr_top_square,timed_endpoints,35454
+pcr_top_square,wire_length_um,3.67798e+06
