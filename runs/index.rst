@@ -504,3 +504,102 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0
      - 3024.5 x 3008.9
      - see record
+   * - :doc:`r20_release_1_5`
+     - 6f9e3ab
+     - pcr_top_square
+     - first layout with the mended RTL, flow's final report
+     - -0.627
+     - -4.194
+     - +0.079 (flow)
+     - 0
+     - not run
+     - 3024.5 x 3012.7
+     - 115,512
+   * - :doc:`r20_release_1_5`
+     - 5dd7004
+     - pcr_top_square
+     - layout with the first-flag select, flow's final report
+     - +0.140
+     - 0
+     - +0.075 (flow)
+     - 0
+     - not run
+     - 3024.5 x 3012.7
+     - 114,062
+   * - :doc:`r20_release_1_5`
+     - 1247269
+     - pcr_top
+     - working-tree sign-off, electrical (scan_en slew 2.615 ns), gatesim and lvs (slice not yet signed off) failed
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run (stopped)
+     - 4525.0 x 1973.2
+     - 102,833
+   * - :doc:`r20_release_1_5`
+     - 282332c
+     - pcr_top
+     - first release run from a fresh clone, FAIL on record alone
+     - +0.159
+     - 0
+     - +0.044
+     - 0
+     - 0 (without extra rules)
+     - 4525.0 x 1973.2
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 282332c
+     - pcr_top_square
+     - first release run from a fresh clone, FAIL on record alone
+     - +0.073
+     - 0
+     - +0.048
+     - 0
+     - 0 (without extra rules)
+     - 3024.5 x 3012.7
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_slice
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.018
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1097.8 x 1508.2
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_top
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.159
+     - 0
+     - +0.044
+     - 0
+     - 0 (without extra rules)
+     - 4525.0 x 1973.2
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_slice_square
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.093
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1435.2 x 1152.9
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_top_square
+     - release run from a fresh clone, SIGNOFF PASS with --release
+     - +0.073
+     - 0
+     - +0.048
+     - 0
+     - 0 (without extra rules)
+     - 3024.5 x 3012.7
+     - see record
