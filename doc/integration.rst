@@ -7,12 +7,12 @@ Azores-PCR integration notes
 and ``VSS`` on horizontal TopMetal2 straps across the whole block. Its own
 signals are routed on Metal2 to TopMetal1, and its abstract obstructs every
 layer from Metal1 to TopMetal2 over the whole outline, so no chip-level signal
-crosses it. Release 1.3.1 is the block to integrate: the 133 MHz speed
-grade of release 1.3, with the core clock at 7.5 ns, and the slice's edge
-metal fixed. It has the function, ports and registers of release 1.2,
-rebuilt from the RTL. Release 1.2 stays the 120 MHz block. The sign-off
-figures are in the release record (run r17), and how the block differs from
-earlier releases and the open items are listed at the end.
+crosses it. Release 1.5 is the block to integrate: the 133 MHz speed grade
+with the core clock at 7.5 ns, release 1.3.1's function with four defects of
+the front end and register bridge mended, laid out again from the RTL.
+Release 1.2 stays the 120 MHz block. The sign-off figures are in the release
+record (run r20), and how the block differs from earlier releases and the
+open items are listed at the end.
 
 The slices sit side by side along the north edge, with the spine below them
 and the statistics SRAMs on its south edge. The outlines and placements are
@@ -33,37 +33,37 @@ those of the floorplan settings of both levels
    * - ``u_slice_0``
      - ``pcr_slice``
      - R0
-     - 7.20 to 1,105.92
-     - 453.60 to 1,961.82
+     - 7.20 to 1,104.96
+     - 457.38 to 1,965.60
    * - ``u_slice_1``
      - ``pcr_slice``
      - R0
-     - 1,145.76 to 2,244.48
-     - 453.60 to 1,961.82
+     - 1,144.80 to 2,242.56
+     - 457.38 to 1,965.60
    * - ``u_slice_2``
      - ``pcr_slice``
      - R0
-     - 2,284.32 to 3,383.04
-     - 453.60 to 1,961.82
+     - 2,282.40 to 3,380.16
+     - 457.38 to 1,965.60
    * - ``u_slice_3``
      - ``pcr_slice``
      - R0
-     - 3,422.88 to 4,521.60
-     - 453.60 to 1,961.82
+     - 3,420.00 to 4,517.76
+     - 457.38 to 1,965.60
    * - ``u_stats.u_stats_ram_0.u_macro``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - MX
-     - 2,225.28 to 2,910.77
+     - 2,221.44 to 2,906.93
      - 7.56 to 227.33
    * - ``u_stats.u_stats_ram_1.u_macro``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - MX
-     - 2,950.56 to 3,636.05
+     - 2,946.72 to 3,632.21
      - 7.56 to 227.33
    * - ``u_stats.u_stats_ram_2.u_macro``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - MX
-     - 3,675.84 to 4,361.33
+     - 3,672.00 to 4,357.49
      - 7.56 to 227.33
 
 Pins
@@ -103,12 +103,12 @@ and north edges and y from the south edge on the west and east edges.
    * - south
      - ``scan_in[9:0]``
      - 10
-     - 220.80 to 2,263.68
+     - 220.80 to 2,261.76
      - Metal2, Metal4
    * - south
      - ``scan_out[9:0]``
      - 10
-     - 450.24 to 2,261.76
+     - 858.24 to 2,259.84
      - Metal2, Metal4
    * - west
      - ``core_clk``
@@ -118,47 +118,32 @@ and north edges and y from the south edge on the west and east edges.
    * - west
      - ``tap_b_tuser[56:0]``
      - 57
-     - 27.72 to 259.56
+     - 27.72 to 421.68
      - Metal3
    * - west
      - ``tap_a_tdata[63:0]``
      - 64
-     - 51.24 to 309.12
+     - 31.92 to 375.48
      - Metal3
    * - west
      - ``tap_a_tkeep[7:0]``
      - 8
-     - 69.72 to 269.64
-     - Metal3
-   * - west
-     - ``tap_a_tuser[56:0]``
-     - 57
-     - 79.80 to 430.08
+     - 39.48 to 336.84
      - Metal3
    * - west
      - ``tap_b_tdata[63:0]``
      - 64
-     - 86.52 to 392.28
-     - Metal3
-   * - west
-     - ``tap_b_rst_n``
-     - 1
-     - 104.16
-     - Metal3
-   * - west
-     - ``tap_b_clk``
-     - 1
-     - 105.00
+     - 41.16 to 394.80
      - Metal3
    * - west
      - ``tap_b_tkeep[7:0]``
      - 8
-     - 112.56 to 352.80
+     - 73.08 to 352.80
      - Metal3
    * - west
-     - ``tap_b_tvalid``
-     - 1
-     - 124.32
+     - ``tap_a_tuser[56:0]``
+     - 57
+     - 124.32 to 445.20
      - Metal3
    * - west
      - ``tap_a_tlast``
@@ -166,104 +151,119 @@ and north edges and y from the south edge on the west and east edges.
      - 172.20
      - Metal3
    * - west
-     - ``tap_b_tlast``
-     - 1
-     - 225.96
-     - Metal3
-   * - west
      - ``tap_a_tvalid``
      - 1
-     - 231.84
-     - Metal3
-   * - west
-     - ``scan_out[11:10]``
-     - 2
-     - 251.16 to 252.84
+     - 183.96
      - Metal3
    * - west
      - ``tap_a_clk``
      - 1
-     - 265.44
+     - 189.00
+     - Metal3
+   * - west
+     - ``scan_out[11:10]``
+     - 2
+     - 225.12 to 228.48
+     - Metal3
+   * - west
+     - ``tap_b_tlast``
+     - 1
+     - 311.64
+     - Metal3
+   * - west
+     - ``tap_b_tvalid``
+     - 1
+     - 325.08
+     - Metal3
+   * - west
+     - ``tap_b_clk``
+     - 1
+     - 347.76
      - Metal3
    * - west
      - ``tap_a_rst_n``
      - 1
-     - 266.28
+     - 364.56
+     - Metal3
+   * - west
+     - ``tap_b_rst_n``
+     - 1
+     - 382.20
      - Metal3
    * - west
      - ``scan_in[11:10]``
      - 2
-     - 430.92 to 431.76
+     - 446.04 to 446.88
      - Metal3
    * - north
      - ``apb_paddr[15:0]``
      - 16
-     - 1,108.80 to 1,145.28
+     - 1,105.92 to 1,144.32
      - Metal2, Metal4
    * - north
      - ``presetn``
      - 1
-     - 1,124.16
-     - Metal4
-   * - north
-     - ``apb_pwrite``
-     - 1
-     - 1,125.12
-     - Metal4
-   * - north
-     - ``pclk``
-     - 1
-     - 1,125.12
+     - 1,107.84
      - Metal2
    * - north
      - ``apb_pwdata[31:0]``
      - 32
-     - 1,126.08 to 1,141.44
+     - 1,124.16 to 1,140.48
      - Metal2, Metal4
+   * - north
+     - ``pclk``
+     - 1
+     - 1,124.16
+     - Metal2
+   * - north
+     - ``apb_pwrite``
+     - 1
+     - 1,129.92
+     - Metal4
    * - north
      - ``apb_penable``
      - 1
-     - 1,142.40
+     - 1,141.44
      - Metal4
    * - north
      - ``apb_psel``
      - 1
-     - 1,142.40
-     - Metal2
-   * - north
-     - ``scan_in[12]``
-     - 1
-     - 2,245.44
-     - Metal2
-   * - north
-     - ``scan_out[12]``
-     - 1
-     - 2,247.36
+     - 1,141.44
      - Metal2
    * - north
      - ``apb_pready``
      - 1
-     - 2,268.48
-     - Metal4
+     - 2,243.52
+     - Metal2
    * - north
      - ``apb_pslverr``
      - 1
-     - 2,268.48
+     - 2,243.52
+     - Metal4
+   * - north
+     - ``scan_in[12]``
+     - 1
+     - 2,244.48
      - Metal2
    * - north
      - ``apb_prdata[31:0]``
      - 32
-     - 2,269.44 to 2,283.84
+     - 2,249.28 to 2,281.92
      - Metal2, Metal4
+   * - north
+     - ``scan_out[12]``
+     - 1
+     - 2,255.04
+     - Metal2
    * - east
      - ``rec_tdata[63:0]``
      - 64
-     - 225.12 to 375.48
+     - 225.12 to 374.64
      - Metal3
    * - east
      - ``rec_tvalid``
      - 1
-     - 343.56
+     - 362.04
      - Metal3
 
 Every input is timed as driven by an ``sg13g2_buf_4`` and every output with
@@ -718,9 +718,8 @@ clocks, modes and 7.5 ns grade as ``pcr_top`` in a near-square outline. It is
 built by ``make views-top-square`` (views in ``build/pcr_top_square/views``,
 LEF and Liberty committed in ``views/``) and signed off by
 ``signoff/pcr_top_square.toml``. Outline, placements and pins are read from
-the release layout of release 1.4 (run r19, commit 2ca9f5a): its DEF and its
-LEF. The pin table of run r18 was written from an earlier layout, and its tap
-and APB clock positions differed from these.
+the release layout of release 1.5 (run r20, commit 18df80b): its DEF and its
+LEF.
 
 .. list-table::
    :header-rows: 1
@@ -731,15 +730,15 @@ and APB clock positions differed from these.
      - ``pcr_top_square`` (second chip)
    * - Outline
      - 4,524.96 x 1,973.16 um
-     - 3,024.48 x 3,008.88 um (1.01:1, 9.10 mm2)
+     - 3,024.48 x 3,012.66 um (1.004:1, 9.11 mm2)
    * - Slice cell and outline
      - ``pcr_slice``, 1,097.76 x 1,508.22 um
      - ``pcr_slice`` laid out as level ``pcr_slice_square``, 1,435.20 x
        1,152.90 um
    * - Slice placement (lower left, orientation)
      - four in a row along the north edge, R0
-     - ``u_slice_0`` (107.04, 1,848.42) and ``u_slice_1`` (1,582.08,
-       1,848.42) in R0; ``u_slice_2`` (107.04, 7.56) and ``u_slice_3``
+     - ``u_slice_0`` (107.04, 1,852.20) and ``u_slice_1`` (1,582.08,
+       1,852.20) in R0; ``u_slice_2`` (107.04, 7.56) and ``u_slice_3``
        (1,582.08, 7.56) mirrored (MX, DEF ``FS``)
    * - Statistics SRAMs
      - south edge of the spine, east half
@@ -789,82 +788,82 @@ on the east, as on the first chip.
    * - west
      - ``scan_in[11:0]``
      - 12
-     - 227.64 to 1,825.32
+     - 227.64 to 1,830.36
      - Metal3
    * - west
      - ``scan_out[11:0]``
      - 12
-     - 1,125.60 to 1,617.00
+     - 1,125.60 to 1,611.12
      - Metal3
    * - west
      - ``tap_b_tuser[56:0]``
      - 57
-     - 1,170.96 to 1,413.72
-     - Metal3
-   * - west
-     - ``tap_b_tdata[63:0]``
-     - 64
-     - 1,201.20 to 1,421.28
-     - Metal3
-   * - west
-     - ``tap_b_tkeep[7:0]``
-     - 8
-     - 1,235.64 to 1,324.68
-     - Metal3
-   * - west
-     - ``tap_b_tlast``
-     - 1
-     - 1,253.28
-     - Metal3
-   * - west
-     - ``tap_b_tvalid``
-     - 1
-     - 1,358.28
+     - 1,170.96 to 1,500.24
      - Metal3
    * - west
      - ``tap_b_rst_n``
      - 1
-     - 1,377.60
+     - 1,177.68
+     - Metal3
+   * - west
+     - ``tap_b_tdata[63:0]``
+     - 64
+     - 1,181.88 to 1,455.72
+     - Metal3
+   * - west
+     - ``tap_b_tkeep[7:0]``
+     - 8
+     - 1,210.44 to 1,456.56
+     - Metal3
+   * - west
+     - ``tap_b_tlast``
+     - 1
+     - 1,216.32
+     - Metal3
+   * - west
+     - ``tap_b_tvalid``
+     - 1
+     - 1,296.96
      - Metal3
    * - west
      - ``tap_b_clk``
      - 1
-     - 1,385.16
-     - Metal3
-   * - west
-     - ``tap_a_rst_n``
-     - 1
-     - 1,509.48
+     - 1,372.56
      - Metal3
    * - west
      - ``tap_a_tdata[63:0]``
      - 64
-     - 1,510.32 to 1,837.92
-     - Metal3
-   * - west
-     - ``tap_a_tkeep[7:0]``
-     - 8
-     - 1,516.20 to 1,827.00
+     - 1,512.00 to 1,840.44
      - Metal3
    * - west
      - ``tap_a_tuser[56:0]``
      - 57
-     - 1,518.72 to 1,812.72
+     - 1,519.56 to 1,837.92
+     - Metal3
+   * - west
+     - ``tap_a_tkeep[7:0]``
+     - 8
+     - 1,527.12 to 1,833.72
      - Metal3
    * - west
      - ``tap_a_tvalid``
      - 1
-     - 1,527.12
-     - Metal3
-   * - west
-     - ``tap_a_clk``
-     - 1
-     - 1,528.80
+     - 1,831.20
      - Metal3
    * - west
      - ``tap_a_tlast``
      - 1
-     - 1,617.84
+     - 1,839.60
+     - Metal3
+   * - west
+     - ``tap_a_rst_n``
+     - 1
+     - 1,841.28
+     - Metal3
+   * - west
+     - ``tap_a_clk``
+     - 1
+     - 1,842.12
      - Metal3
    * - north
      - ``scan_in[12]``
@@ -872,81 +871,97 @@ on the east, as on the first chip.
      - 9.60
      - Metal2
    * - north
-     - ``scan_out[12]``
+     - ``presetn``
      - 1
-     - 31.68
+     - 16.32
      - Metal2
    * - north
      - ``apb_paddr[15:0]``
      - 16
-     - 32.64 to 78.72
+     - 28.80 to 80.64
      - Metal2, Metal4
    * - north
-     - ``apb_penable``
+     - ``scan_out[12]``
      - 1
-     - 50.88
-     - Metal2
-   * - north
-     - ``presetn``
-     - 1
-     - 67.20
-     - Metal2
-   * - north
-     - ``apb_psel``
-     - 1
-     - 69.12
-     - Metal2
-   * - north
-     - ``apb_pslverr``
-     - 1
-     - 70.08
+     - 30.72
      - Metal2
    * - north
      - ``apb_pwdata[31:0]``
      - 32
-     - 70.08 to 90.24
+     - 69.12 to 89.28
      - Metal2, Metal4
+   * - north
+     - ``pclk``
+     - 1
+     - 69.12
+     - Metal2
    * - north
      - ``apb_pready``
      - 1
-     - 71.04
+     - 72.00
      - Metal2
    * - north
      - ``apb_pwrite``
      - 1
-     - 71.04
-     - Metal4
+     - 73.92
+     - Metal2
    * - north
-     - ``pclk``
+     - ``apb_pslverr``
      - 1
-     - 72.00
+     - 75.84
+     - Metal2
+   * - north
+     - ``apb_penable``
+     - 1
+     - 77.76
+     - Metal2
+   * - north
+     - ``apb_psel``
+     - 1
+     - 77.76
      - Metal4
    * - north
      - ``apb_prdata[31:0]``
      - 32
-     - 87.36 to 104.64
+     - 90.24 to 104.64
      - Metal2, Metal4
    * - east
      - ``rec_tdata[63:0]``
      - 64
-     - 1,606.92 to 1,757.28
+     - 1,596.84 to 1,746.36
      - Metal3
    * - east
      - ``rec_tvalid``
      - 1
-     - 1,690.08
+     - 1,695.96
      - Metal3
 
-What differs from release 1.3.1 for integration: the outline, pin positions,
-slice orientations and the timing views (``views/pcr_top_square_*.lib``).
-The port budgets, clocks and the register map are unchanged. Inside the
-block, the ``scan_mode`` and ``scan_en`` trees of the derivative top are
-buffered on wires estimated with their case analysis lifted (run r19), which
-does not change the ports. The README gives each level's sign-off verdict in
-release 1.4 and what is open.
+What differs from the first chip for integration: the outline, pin
+positions, slice orientations and the timing views
+(``views/pcr_top_square_*.lib``). The port budgets, clocks and the register
+map are the same. The README gives each level's sign-off verdict and what is
+open.
 
 Earlier releases
 ----------------
+
+Release 1.5 differs from release 1.4 in these points, for both chips:
+
+- A one-beat ingress header is checked against its own bearer's enable, and
+  a one-beat header right behind a blocked request is no longer lost.
+- A ``STATS_CMD`` write cut by ``presetn`` before the statistics pipeline
+  takes it leaves the register with the previous command.
+- A tap reset reaches the core side two or three core edges after it falls,
+  so a header whose last beat is read in that time can still be dispatched,
+  and after a reset under 4 tap cycles the tap can refuse one more header
+  (interface specification, Resets). No minimum width is asked of a tap
+  reset. ``core_rst_n`` and ``presetn`` must be held low for at least two
+  core cycles.
+- Both tops are laid out again, so the pin positions, the timing views and
+  the clock figures are new: the first chip's core insertion is 4.665 ns with
+  0.688 ns of skew, tap A 2.390 ns, tap B 2.273 ns, and standard-cell power at
+  full load 55.501 mW. The derivative's die is 3.78 um taller (3,012.66 um).
+  The slices' layouts and views are unchanged.
 
 Release 1.3.1 has the function, ports, registers and outlines of release
 1.3. Both levels were rebuilt with the slice's edge metal fixed and the tap
