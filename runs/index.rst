@@ -603,3 +603,25 @@ clock tree is built. Cells are placed instances (fill excluded).
      - 0 (without extra rules)
      - 3024.5 x 3012.7
      - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_top
+     - full DRC deck with the extra rules, beside the other top's, on the release GDS (PASS, 3,445 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 4525.0 x 1973.2
+     - see record
+   * - :doc:`r20_release_1_5`
+     - 18df80b
+     - pcr_top_square
+     - full DRC deck with the extra rules, beside the other top's, on the release GDS (PASS, 2,573 s)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 3024.5 x 3012.7
+     - see record

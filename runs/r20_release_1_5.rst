@@ -245,5 +245,18 @@ reloaded), now numbered 14, 29, 98, 100, 107 and 108 at both tops, and 4, 5,
 10 and 101 at both slices. The derivative's mutant 14, set aside in release
 1.4, is drawn and survives now.
 
-Not run: the full DRC deck with its extra rules (release 1.4 ran it on the
-derivative alone), density and fill, ATPG capture.
+Full DRC deck
+-------------
+
+After the release run, ``signoff run signoff/pcr_top_full_deck.toml --only
+drc -j 6`` and the same with ``signoff/pcr_top_square_full_deck.toml`` ran
+side by side on the working tree's GDS, which equal the release clone's::
+
+   PASS  drc          3 of 3 items passed, 3445 s      (pcr_top)
+   PASS  drc          3 of 3 items passed, 2573 s      (pcr_top_square)
+
+Each took its slice as a black box on the slice's own sign-off, which runs the
+deck without the extra rules, as in runs r17 and r19. The longest job was
+``extra0`` on each. Density was not checked.
+
+Not run: density and fill, ATPG capture.
